@@ -84,3 +84,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_window_cycles"
 max = 1042
+
+# outline at RTL freeze: a 2,180 x 1,930 um bounding box, L-shaped with the
+# 30% x 40% notch at the northeast, sized for at most 53% utilization of the
+# L-shaped core through closure and the ECO
+[[goal]]
+figure = "die_area_um2"
+max = 4207400
