@@ -54,9 +54,10 @@ FORCE:
 
 $(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/settings/synth.mk flow/synth_keep.tcl))
 $(eval $(call stage_stamp,floorplan,flow/settings/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl))
-$(eval $(call stage_stamp,place,flow/settings/place.mk flow/pins.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl))
+$(eval $(call stage_stamp,place,flow/settings/place.mk flow/layer_rc.tcl flow/pins.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/connect_supplies.tcl))
 $(eval $(call stage_stamp,cts,flow/settings/cts.mk flow/post_cts.tcl))
 $(eval $(call stage_stamp,route,flow/settings/route.mk flow/global_route.tcl flow/connect_supplies.tcl))
+$(eval $(call stage_stamp,route_repair,flow/settings/route.mk flow/extract.tcl flow/route_repair.tcl flow/route_detail.tcl))
 
 # synthesis
 synth: $(SYNTH_DB)
@@ -101,13 +102,42 @@ grt: $(GRT_DB)
 $(GRT_DB): $(CTS_DB) $(STAMPS)/route.stamp
 	$(ORFS) do-5_1_grt
 
-# detailed route and fill cells
+# detailed route
+DRT_DB = $(STAGE_DIR)/5_2_drt.odb
+
+$(DRT_DB): $(GRT_DB)
+	$(ORFS) do-5_2_route
+	mv $(STAGE_DIR)/5_2_route.odb $@
+
+# Repair on the routed layout with sign-off parasitics: extraction, repair
+# and the incremental route each in a session of their own
+REPAIR_IN_DB ?= $(DRT_DB)
+REPAIR_OUT_DB ?= $(STAGE_DIR)/5_2_route.odb
+REPAIR_DIR ?= $(STAGE_DIR)/route_repair
+
+ROUTE_EXTRACT = $(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl
+
+.PHONY: route-repair
+route-repair:
+	$(ROUTE_EXTRACT) RUN_LOG_NAME_STEM=5_2_extract_before \
+		EXTRACT_DB=$(abspath $(REPAIR_IN_DB)) EXTRACT_DIR=$(abspath $(REPAIR_DIR))/before
+	$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
+		REPAIR_IN_DB=$(abspath $(REPAIR_IN_DB)) REPAIR_OUT_DB=$(abspath $(REPAIR_DIR))/repaired.odb \
+		EXTRACT_DIR=$(abspath $(REPAIR_DIR))/before
+	cp $(REPAIR_DIR)/repaired.odb $(STAGE_DIR)/5_2_repaired.odb
+	$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_reroute \
+		ROUTE_IN_DB=$(abspath $(STAGE_DIR))/5_2_repaired.odb ROUTE_OUT_DB=$(abspath $(REPAIR_OUT_DB))
+
+$(REPAIR_OUT_DB): $(DRT_DB) $(STAMPS)/route_repair.stamp
+	$(MAKE) --no-print-directory route-repair
+
+# fill cells
 ROUTE_DB = $(STAGE_DIR)/5_route.odb
 
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): $(GRT_DB)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(ROUTE_DB): $(REPAIR_OUT_DB)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, report and GDS
 FINAL_DB = $(STAGE_DIR)/6_final.odb
@@ -116,6 +146,22 @@ final: $(FINAL_DB)
 
 $(FINAL_DB): $(ROUTE_DB)
 	$(ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory routed-timing
+
+# The flow's last figures, from an extraction with sign-off's rules at each
+# corner
+ROUTED_DIR = $(STAGE_DIR)/signoff_rc
+
+.PHONY: routed-timing
+routed-timing:
+	$(ROUTE_EXTRACT) RUN_LOG_NAME_STEM=6_extract \
+		EXTRACT_DB=$(abspath $(FINAL_DB)) EXTRACT_DIR=$(abspath $(ROUTED_DIR))
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+		$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl \
+			RUN_LOG_NAME_STEM=6_routed_timing_$$(basename $$sdc .sdc) \
+			TIMING_DB=$(abspath $(FINAL_DB)) TIMING_SDC=$(CURDIR)/$$sdc \
+			EXTRACT_DIR=$(abspath $(ROUTED_DIR)) || exit 1; \
+	done
 
 # checks on the placed database
 check-constraints:

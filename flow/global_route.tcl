@@ -48,3 +48,39 @@ if {$port_buffers > 0} {
   detailed_placement
   global_connect
 }
+
+# Drive each SRAM output that reaches far from its pin through a buffer
+# placed at the pin. The outputs are limited to 64 fF, and a routed wire of
+# a few hundred microns to the logic exceeds that once it is extracted at
+# the slow corner.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+
+    # Find the farthest load
+    set reach 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [$load getAvgXY] found x y
+      if {!$found} continue
+      set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$reach < 150 * $dbu} continue
+
+    set safe [regsub -all {[^A-Za-z0-9_]} [$iterm getName] _]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name sram_buffer_$safe -net_name sram_net_$safe
+    incr sram_buffers
+  }
+}
+puts "global_route: $sram_buffers SRAM outputs buffered at the pin"
+if {$sram_buffers > 0} {
+  detailed_placement
+  global_connect
+}

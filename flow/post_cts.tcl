@@ -28,10 +28,12 @@ set dbu [$block getDbUnitsPerMicron]
 # millimetre, and its clock edge is then far slower than the 150 ps that the
 # specification allows at typical. A buffer beside the pin takes the slow
 # edge at its input instead.
+# Routing lengthens these wires, so the threshold is 0.12 ns at the slow
+# corner, about 90 ps at typical.
 set sink_buffers 0
 foreach pin [all_registers -clock_pins] {
   if {[string match *u_macro* [get_full_name $pin]]} continue
-  if {[get_property $pin slew_max] < 0.2} continue
+  if {[get_property $pin slew_max] < 0.12} continue
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set location [[$iterm getInst] getLocation]

@@ -18,3 +18,6 @@ export SCAN_CHAINS = 8
 
 # after legalization
 export POST_DETAIL_PLACE_TCL = $(CUTTER_FLOW)/connect_supplies.tcl
+
+# wire estimates at sign-off's RC corners, in every stage from here on
+export LAYER_PARASITICS_FILE = $(CUTTER_FLOW)/layer_rc.tcl

@@ -7,3 +7,9 @@ export PRE_DETAIL_ROUTE_TCL = $(CUTTER_FLOW)/connect_supplies.tcl
 
 # finishing: fill cells only, since the decap cells break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# repair on the routed layout, with sign-off parasitics
+export ROUTE_REPAIR_SLEW_MARGIN = 15
+export ROUTE_REPAIR_CAP_MARGIN = 15
+export ROUTE_REPAIR_SETUP_MARGIN = 0.05
+export ROUTE_REPAIR_HOLD_MARGIN = 0.04

@@ -1,0 +1,97 @@
+# Repair on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design [file tail $::env(REPAIR_IN_DB)] 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow [file join $::env(EXTRACT_DIR) slow.spef]
+read_spef -corner fast [file join $::env(EXTRACT_DIR) fast.spef]
+
+proc cutter_repair_report {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "route_repair: %s, %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts "route_repair: $stage, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+}
+cutter_repair_report "before repair"
+
+# Note each cell's master and place, and each routed net's pins
+set block [ord::get_db_block]
+set masters_before [dict create]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+# Repair slew and load, then setup by sizing before buffering, then hold.
+# The clock nets are left alone.
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
+  -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+cutter_repair_report "after repair, routed parasitics on unchanged nets"
+
+# Legalize the new and resized cells around the others, which stay put
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] &&
+      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    incr changed
+  }
+}
+puts "route_repair: $changed cells added or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters_before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take up the wires of each net whose pins changed, or whose cells changed
+# master or place
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins {}
+  set touched 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    if {![dict exists $masters_before $inst_name] ||
+        [dict get $masters_before $inst_name] ne [[$inst getMaster] getName] ||
+        [dict get $places_before $inst_name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      set touched 1
+    }
+  }
+  if {!$touched && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [lsort $pins]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "route_repair: $rerouted nets to route again"
+global_connect
+global_route -end_incremental
+
+orfs_write_db $::env(REPAIR_OUT_DB)

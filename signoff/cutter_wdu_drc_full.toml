@@ -1,0 +1,34 @@
+# Cutter-WDU: the kit deck with its extra rule sets, on the final GDS
+#
+# The main configuration runs the deck's main rules only. The extra rule sets
+# run on one thread and take hours at this size, so they run here on their
+# own, in the background: signoff run signoff/cutter_wdu_drc_full.toml --only drc
+include = "signoff/cutter_wdu.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_cfg"]]
+patience = 12
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/cutter_wdu/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[decks]
+extra_rules = true
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
