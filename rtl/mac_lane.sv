@@ -16,6 +16,7 @@ module mac_lane
 
   localparam int DIGITS = TAP_BITS / 2;
   localparam int TERM_BITS = SAMPLE_BITS + 2;
+  localparam int PRODUCT_BITS = TERM_BITS + 2 * (DIGITS - 1);
 
   // Each term is biased by 2^(TERM_BITS-1) to avoid sign extension, so the
   // biases are taken back here as one constant, modulo 2^SUM_BITS.
@@ -47,8 +48,10 @@ module mac_lane
   logic [SUM_BITS-1:0] level3 [2];
   logic [SUM_BITS-1:0] product_save_next;
   logic [SUM_BITS-1:0] product_carry_next;
-  logic [SUM_BITS-1:0] product_save;
-  logic [SUM_BITS-1:0] product_carry;
+  logic [PRODUCT_BITS-1:0] product_save;
+  logic [PRODUCT_BITS-1:0] product_carry;
+  logic [SUM_BITS-1:0] product_save_word;
+  logic [SUM_BITS-1:0] product_carry_word;
 
   // Select the Booth partial products
   always_comb begin
@@ -85,11 +88,18 @@ module mac_lane
     compress(level3[0], level3[1], level2[3], product_save_next, product_carry_next);
   end
 
-  // Register the product in carry-save form
+  // Register the product in carry-save form. Above the operands' span the
+  // tree gives save bits of one and carry bits of zero for every input, and
+  // its lowest carry bit there is the inverse of the top stored save bit.
+  // Those bits are rebuilt rather than stored, because synthesis drops such
+  // flops and the RTL would keep registers that the netlist lacks.
   always_ff @(posedge clk) begin
-    product_save <= product_save_next;
-    product_carry <= product_carry_next;
+    product_save <= product_save_next[PRODUCT_BITS-1:0];
+    product_carry <= product_carry_next[PRODUCT_BITS-1:0];
   end
+
+  assign product_save_word = {{(SUM_BITS - PRODUCT_BITS){1'b1}}, product_save};
+  assign product_carry_word = {{(SUM_BITS - PRODUCT_BITS - 1){1'b0}}, !product_save[PRODUCT_BITS-1], product_carry};
 
   // Accumulate in carry-save form, restarting on clear. A carry-propagate
   // add inside the loop missed 7.0 ns after placement, so the loop holds
@@ -101,17 +111,17 @@ module mac_lane
   logic [SUM_BITS-1:0] next_save;
   logic [SUM_BITS-1:0] next_carry;
 
-  assign partial_save = accumulator_save ^ accumulator_carry ^ product_save;
-  assign partial_carry = ((accumulator_save & accumulator_carry) | (accumulator_save & product_save) |
-                          (accumulator_carry & product_save)) << 1;
-  assign next_save = partial_save ^ partial_carry ^ product_carry;
-  assign next_carry = ((partial_save & partial_carry) | (partial_save & product_carry) |
-                       (partial_carry & product_carry)) << 1;
+  assign partial_save = accumulator_save ^ accumulator_carry ^ product_save_word;
+  assign partial_carry = ((accumulator_save & accumulator_carry) | (accumulator_save & product_save_word) |
+                          (accumulator_carry & product_save_word)) << 1;
+  assign next_save = partial_save ^ partial_carry ^ product_carry_word;
+  assign next_carry = ((partial_save & partial_carry) | (partial_save & product_carry_word) |
+                       (partial_carry & product_carry_word)) << 1;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      accumulator_save <= product_save;
-      accumulator_carry <= product_carry;
+      accumulator_save <= product_save_word;
+      accumulator_carry <= product_carry_word;
     end else begin
       accumulator_save <= next_save;
       accumulator_carry <= next_carry;
@@ -122,5 +132,11 @@ module mac_lane
   always_ff @(posedge clk) begin
     sum <= accumulator_save + accumulator_carry;
   end
+
+  // fixed product bits
+  assert property (@(posedge clk)
+    product_save_next[SUM_BITS-1:PRODUCT_BITS] == '1
+    && product_carry_next[SUM_BITS-1:PRODUCT_BITS+1] == '0
+    && product_carry_next[PRODUCT_BITS] == !product_save_next[PRODUCT_BITS-1]);
 
 endmodule
