@@ -38,8 +38,15 @@ module trigger_control
 
   // per channel
   logic [7:0] write_address [CHANNELS];
-  logic [6:0] run_length [CHANNELS];
+  logic [6:0] run_length_next [CHANNELS];
   logic       older_slot [CHANNELS];
+
+  // A second copy of the run drives the clash compare alone, so that no
+  // drive-1 flop carries both the compare and the header captures. Both
+  // are kept, because synthesis merges equal flops and keeps whichever is
+  // marked.
+  (* keep *) logic [CHANNELS-1:0][6:0] run_length;
+  (* keep *) logic [CHANNELS-1:0][6:0] run_length_copy;
 
   // per locked window
   logic                  locked [CHANNELS][SLOTS];
@@ -84,7 +91,7 @@ module trigger_control
       // A locked first word within the 127 - min(P, R) words still to come
       // would stall the new window before it completes.
       for (int s = 0; s < SLOTS; s++) begin
-        clash[c][s] = locked[c][s] && ((9'(distance[c][s]) + 9'(run_length[c])) <= 9'd127);
+        clash[c][s] = locked[c][s] && ((9'(distance[c][s]) + 9'(run_length_copy[c])) <= 9'd127);
       end
 
       accept[c] = trigger[c] && written[c] && !(locked[c][0] && locked[c][1])
@@ -188,6 +195,19 @@ module trigger_control
     end
   end
 
+  // Hold the run at P, since only min(P, R) is ever used.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!written[c]) begin
+        run_length_next[c] = '0;
+      end else if (run_length[c] >= cfg[c].pretrigger) begin
+        run_length_next[c] = cfg[c].pretrigger;
+      end else begin
+        run_length_next[c] = run_length[c] + 1'b1;
+      end
+    end
+  end
+
   // write pointer, run and trig_in history
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,6 +216,7 @@ module trigger_control
       for (int c = 0; c < CHANNELS; c++) begin
         write_address[c] <= '0;
         run_length[c] <= '0;
+        run_length_copy[c] <= '0;
       end
     end else begin
       trig_previous <= trig_aligned;
@@ -206,15 +227,9 @@ module trigger_control
         since_sync <= since_sync + 1'b1;
       end
 
-      // Hold the run at P, since only min(P, R) is ever used.
       for (int c = 0; c < CHANNELS; c++) begin
-        if (!written[c]) begin
-          run_length[c] <= '0;
-        end else if (run_length[c] >= cfg[c].pretrigger) begin
-          run_length[c] <= cfg[c].pretrigger;
-        end else begin
-          run_length[c] <= run_length[c] + 1'b1;
-        end
+        run_length[c] <= run_length_next[c];
+        run_length_copy[c] <= run_length_next[c];
 
         if (written[c]) begin
           write_address[c] <= write_address[c] + 1'b1;
