@@ -256,7 +256,8 @@ clock-report: $(FINAL_DB)
 	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
 		$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
 			RUN_LOG_NAME_STEM=clock_report_$$(basename $$sdc .sdc) \
-			CHECK_DB=$(abspath $(FINAL_DB)) CHECK_SDC=$$sdc || exit 1; \
+			CHECK_DB=$(abspath $(FINAL_DB)) CHECK_SDC=$$sdc \
+			CHECK_SPEF_SLOW=$(abspath $(ROUTED_DIR))/slow.spef CHECK_SPEF_FAST=$(abspath $(ROUTED_DIR))/fast.spef || exit 1; \
 	done
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run

@@ -65,3 +65,9 @@ foreach pass {1} {
   }
   puts [format "clock_report: worst clock-tree pin slew %.3f ns at %s" $worst $worst_pin]
 }
+
+# Latency and skew of each clock at the slow and the fast corner
+foreach corner {slow fast} {
+  puts "clock_report: clock latency at the $corner corner"
+  report_clock_latency -scenes $corner -digits 3
+}

@@ -3,9 +3,10 @@
 # clock tree: Liberty limits every net to a fanout of 8, clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-# A buffer every 150 um on the trunk keeps the edge sharp across the 2 mm
-# core; at 300 um the long trunk wires left slow edges at the sinks.
-export CTS_BUF_DISTANCE = 150
+# A buffer every 150 um on the trunk gave a deeper tree (insertion 2.84 to
+# 4.21 ns at the slow corner against 2.48 to 3.31 ns) and more skew, so the
+# trunk keeps 300 um.
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export CUTTER_SDC = $(CUTTER_ROOT)/constraints/cutter_wdu.sdc
 export POST_CTS_TCL = $(CUTTER_FLOW)/post_cts.tcl
