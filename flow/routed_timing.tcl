@@ -22,7 +22,7 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
-puts "routed_timing: $db $mode [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] load, [sta::max_fanout_violation_count] fanout violations"
+puts "routed_timing: $db $mode [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
 
 # Worst paths
 report_checks -scenes slow -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3
