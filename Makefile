@@ -157,11 +157,14 @@ routed-timing:
 	$(ROUTE_EXTRACT) RUN_LOG_NAME_STEM=6_extract \
 		EXTRACT_DB=$(abspath $(FINAL_DB)) EXTRACT_DIR=$(abspath $(ROUTED_DIR))
 	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
-		$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl \
-			RUN_LOG_NAME_STEM=6_routed_timing_$$(basename $$sdc .sdc) \
-			TIMING_DB=$(abspath $(FINAL_DB)) TIMING_SDC=$(CURDIR)/$$sdc \
-			EXTRACT_DIR=$(abspath $(ROUTED_DIR)) || exit 1; \
+		for corner in slow fast; do \
+			$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl CORNERS=$$corner \
+				RUN_LOG_NAME_STEM=6_routed_timing_$$(basename $$sdc .sdc)_$$corner \
+				TIMING_DB=$(abspath $(FINAL_DB)) TIMING_SDC=$(CURDIR)/$$sdc TIMING_CORNER=$$corner \
+				EXTRACT_DIR=$(abspath $(ROUTED_DIR)) || exit 1; \
+		done; \
 	done
+	@grep -h "^routed_timing:" $(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(FLOW_VARIANT)/6_routed_timing_*.log
 
 # checks on the placed database
 check-constraints:

@@ -6,6 +6,12 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow [file join $::env(EXTRACT_DIR) slow.spef]
 read_spef -corner fast [file join $::env(EXTRACT_DIR) fast.spef]
 
+# Read the constraints again, so the port budgets count from the mean clock
+# arrival with the routed wires, as sign-off takes them
+set ::clock_tree_built 1
+read_sdc $::env(CUTTER_SDC)
+set_propagated_clock [all_clocks]
+
 proc cutter_repair_report {stage} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
