@@ -3,6 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(REPAIR_IN_DB)] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# Estimate from global routes every net that the repair changes, and take
+# the extracted parasitics for the rest. Without an estimate source, the
+# resizer times changed nets without wires, and the first trial left slews
+# of 1.55 ns after the new wires were routed.
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_spef -corner slow [file join $::env(EXTRACT_DIR) slow.spef]
 read_spef -corner fast [file join $::env(EXTRACT_DIR) fast.spef]
 
@@ -44,12 +51,12 @@ foreach net [$block getNets] {
 
 # Repair slew and load, then setup by sizing before buffering, then hold.
 # The clock nets are left alone.
-global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
   -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
 cutter_repair_report "after repair, routed parasitics on unchanged nets"
+report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # Legalize the new and resized cells around the others, which stay put
 set changed 0
