@@ -1,0 +1,73 @@
+# Hold and transition ECO on the routed base
+
+ECO_VARIANT = eco
+ECO_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cutter_wdu/$(ECO_VARIANT)
+ECO_BASE_DB = $(ECO_DIR)/5_2_base.odb
+ECO_REPAIRED_DB = $(ECO_DIR)/5_2_eco.odb
+ECO_ROUTE_DB = $(ECO_DIR)/5_2_route.odb
+ECO_FINAL_DB = $(ECO_DIR)/6_final.odb
+ECO_MODE_SDCS = eco/func.sdc eco/shift.sdc
+
+# Slew and load margins below the base's 15%, since 15% of the new 0.75 ns
+# limit would take in many nets that meet it. The hold margin comes on top
+# of the 0.06 ns uncertainty.
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 0.02
+ECO_SETUP_MARGIN ?= 0.02
+
+# Each session runs in the ECO variant's own folders
+ECO_SCRIPT = $(ORFS_SCRIPT) FLOW_VARIANT=$(ECO_VARIANT)
+
+$(eval $(call stage_stamp,eco,$(SDC_FILES) eco/eco.mk eco/cutter_wdu.sdc eco/eco.tcl flow/settings/route.mk flow/extract.tcl flow/route_detail.tcl))
+
+# Cells added, resized and moved against the base, and the hold cells' area
+ECO_COUNT = ECO_BASE_DB=$(abspath $(ECO_BASE_DB)) openroad -no_init -no_splash -exit scripts/eco_count.tcl
+
+.PHONY: eco eco-route eco-final eco-timing eco-count
+
+eco: eco-timing
+	ECO_DB=$(abspath $(ECO_FINAL_DB)) $(ECO_COUNT)
+
+# Copy the base's routed database and constraints, extract the base in a
+# session of its own, repair, count, then route in a fresh session
+eco-route: $(ECO_ROUTE_DB)
+
+$(ECO_ROUTE_DB): $(REPAIR_OUT_DB) $(STAMPS)/eco.stamp
+	mkdir -p $(ECO_DIR)
+	cp $(REPAIR_OUT_DB) $(ECO_BASE_DB)
+	cp $(STAGE_DIR)/5_1_grt.sdc $(ECO_DIR)/5_1_base.sdc
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
+		EXTRACT_DB=$(abspath $(ECO_BASE_DB)) EXTRACT_DIR=$(abspath $(ECO_DIR))/base_rc
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+		ECO_IN_DB=$(abspath $(ECO_BASE_DB)) ECO_IN_SDC=5_1_base.sdc ECO_SDC=eco/cutter_wdu.sdc \
+		EXTRACT_DIR=$(abspath $(ECO_DIR))/base_rc \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_OUT_DB=$(abspath $(ECO_REPAIRED_DB)) ECO_OUT_SDC=$(abspath $(ECO_DIR))/5_1_grt.sdc
+	ECO_DB=$(abspath $(ECO_REPAIRED_DB)) $(ECO_COUNT)
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+		ROUTE_IN_DB=$(abspath $(ECO_REPAIRED_DB)) ROUTE_OUT_DB=$(abspath $(ECO_ROUTE_DB))
+
+# Fill, final database and GDS as the base's
+eco-final: $(ECO_FINAL_DB)
+
+$(ECO_FINAL_DB): $(ECO_ROUTE_DB)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Timing of the final layout in each ECO mode, with sign-off's parasitics
+eco-timing: $(ECO_FINAL_DB)
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_extract \
+		EXTRACT_DB=$(abspath $(ECO_FINAL_DB)) EXTRACT_DIR=$(abspath $(ECO_DIR))/signoff_rc
+	@for sdc in $(ECO_MODE_SDCS); do \
+		$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl \
+			RUN_LOG_NAME_STEM=6_routed_timing_$$(basename $$sdc .sdc) \
+			TIMING_DB=$(abspath $(ECO_FINAL_DB)) TIMING_SDC=$(CURDIR)/$$sdc \
+			EXTRACT_DIR=$(abspath $(ECO_DIR))/signoff_rc || exit 1; \
+	done
+
+# the count on any ECO database, by default the routed one before fill
+ECO_COUNT_DB ?= $(ECO_ROUTE_DB)
+
+eco-count:
+	ECO_DB=$(abspath $(ECO_COUNT_DB)) $(ECO_COUNT)
