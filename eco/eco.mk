@@ -8,9 +8,7 @@ ECO_ROUTE_DB = $(ECO_DIR)/5_2_route.odb
 ECO_FINAL_DB = $(ECO_DIR)/6_final.odb
 ECO_MODE_SDCS = eco/func.sdc eco/shift.sdc
 
-# Slew and load margins below the base's 15%, since 15% of the new 0.75 ns
-# limit would take in many nets that meet it. The hold margin comes on top
-# of the 0.06 ns uncertainty.
+# Repair margins. The hold margin comes on top of the 0.06 ns uncertainty.
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 0.02
@@ -22,7 +20,7 @@ ECO_SCRIPT = $(ORFS_SCRIPT) FLOW_VARIANT=$(ECO_VARIANT)
 $(eval $(call stage_stamp,eco,$(SDC_FILES) eco/eco.mk eco/cutter_wdu.sdc eco/eco.tcl flow/settings/route.mk flow/extract.tcl flow/route_detail.tcl))
 
 # Cells added, resized and moved against the base, and the hold cells' area
-ECO_COUNT = ECO_BASE_DB=$(abspath $(ECO_BASE_DB)) openroad -no_init -no_splash -exit scripts/eco_count.tcl
+ECO_COUNT = ECO_BASE_DB=$(abspath $(ECO_BASE_DB)) ECO_LIST=$(abspath $(ECO_DIR))/eco_cells.txt openroad -no_init -no_splash -exit scripts/eco_count.tcl
 
 .PHONY: eco eco-route eco-final eco-timing eco-count
 
@@ -66,7 +64,7 @@ eco-timing: $(ECO_FINAL_DB)
 			EXTRACT_DIR=$(abspath $(ECO_DIR))/signoff_rc || exit 1; \
 	done
 
-# the count on any ECO database, by default the routed one before fill
+# Count on any ECO database, by default the routed one before fill
 ECO_COUNT_DB ?= $(ECO_ROUTE_DB)
 
 eco-count:

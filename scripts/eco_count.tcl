@@ -51,6 +51,7 @@ if {$base_count == 0} {
 set added 0
 set resized 0
 set moved 0
+set moved_names {}
 set seen [dict create]
 set eco_hold_area 0.0
 set eco_hold_count 0
@@ -77,9 +78,29 @@ foreach inst [[[$eco_db getChip] getBlock] getInsts] {
   }
   if {$base_location ne [$inst getLocation] || $base_orient ne [$inst getOrient]} {
     incr moved
+    lappend moved_names $name
   }
 }
 set removed [expr {$base_count - [dict size $seen]}]
+set removed_names {}
+dict for {name entry} $base_cells {
+  if {![dict exists $seen $name]} {
+    lappend removed_names $name
+  }
+}
+
+# List the moved and removed cells, for the sign-off's frozen placement
+if {[info exists ::env(ECO_LIST)]} {
+  set stream [open $::env(ECO_LIST) w]
+  foreach name [lsort $moved_names] {
+    puts $stream "moved $name"
+  }
+  foreach name [lsort $removed_names] {
+    puts $stream "removed $name"
+  }
+  close $stream
+  puts "eco_count: moved and removed cells listed in $::env(ECO_LIST)"
+}
 
 # Judge the counts against the budgets
 set status 0
