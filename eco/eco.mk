@@ -53,16 +53,20 @@ eco-final: $(ECO_FINAL_DB)
 $(ECO_FINAL_DB): $(ECO_ROUTE_DB)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# Timing of the final layout in each ECO mode, with sign-off's parasitics
+# Timing of the final layout in each ECO mode, one corner a session, with
+# sign-off's parasitics
 eco-timing: $(ECO_FINAL_DB)
 	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_extract \
 		EXTRACT_DB=$(abspath $(ECO_FINAL_DB)) EXTRACT_DIR=$(abspath $(ECO_DIR))/signoff_rc
 	@for sdc in $(ECO_MODE_SDCS); do \
-		$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl \
-			RUN_LOG_NAME_STEM=6_routed_timing_$$(basename $$sdc .sdc) \
-			TIMING_DB=$(abspath $(ECO_FINAL_DB)) TIMING_SDC=$(CURDIR)/$$sdc \
-			EXTRACT_DIR=$(abspath $(ECO_DIR))/signoff_rc || exit 1; \
+		for corner in slow fast; do \
+			$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl CORNERS=$$corner \
+				RUN_LOG_NAME_STEM=6_routed_timing_$$(basename $$sdc .sdc)_$$corner \
+				TIMING_DB=$(abspath $(ECO_FINAL_DB)) TIMING_SDC=$(CURDIR)/$$sdc TIMING_CORNER=$$corner \
+				EXTRACT_DIR=$(abspath $(ECO_DIR))/signoff_rc || exit 1; \
+		done; \
 	done
+	@grep -h "^routed_timing:" $(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(ECO_VARIANT)/6_routed_timing_*.log
 
 # Count on any ECO database, by default the routed one before fill
 ECO_COUNT_DB ?= $(ECO_ROUTE_DB)

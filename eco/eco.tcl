@@ -2,13 +2,22 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_IN_DB)] [file tail $::env(ECO_IN_SDC)]
+set_propagated_clock [all_clocks]
 
-# Read the ECO constraints over the base's, with the tree built
+# Estimate from placement every net that the ECO changes, and take the
+# base's extracted parasitics for the rest. Estimates from global routes
+# stop repair_design on the repaired base (RSZ-0074), whose global routes
+# miss the pins of the base repair's own buffers.
+global_route -start_incremental
+read_spef -corner slow [file join $::env(EXTRACT_DIR) slow.spef]
+read_spef -corner fast [file join $::env(EXTRACT_DIR) fast.spef]
+est::set_parasitics_src placement
+
+# Read the ECO constraints over the base's, after the parasitics, so the
+# port budgets count from the mean clock arrival with the routed wires
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow [file join $::env(EXTRACT_DIR) slow.spef]
-read_spef -corner fast [file join $::env(EXTRACT_DIR) fast.spef]
 
 proc eco_report {stage} {
   foreach corner {slow fast} {
@@ -56,13 +65,8 @@ foreach net [$block getNets] {
 set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_dfrbp* */sg13g2_dlh* */sg13g2_dll* */sg13g2_lgcp* */sg13g2_slgcp*}]
 puts "eco: [llength $clock_nets] clock nets kept as they are"
 
-global_route -start_incremental
-
 # Repair transition first. repair_design sizes a driver up before it buffers
-# its net, and leaves the clock nets alone. The nets that it changes are
-# estimated from placement, since their extracted wires no longer hold; the
-# others keep the extracted ones.
-est::set_parasitics_src placement
+# its net, and leaves the clock nets alone.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 eco_report "after transition repair"
 
