@@ -243,6 +243,9 @@ ci: model-test xcheck signoff-function ci-flow signoff-early
 orfs:
 	$(ORFS) $(ORFS_TARGETS)
 
+# hold and transition ECO on the routed base
+include eco/eco.mk
+
 # sign-off: the command on the final layout, then the project's own checks
 FINAL_GDS = $(STAGE_DIR)/6_final.gds
 FINAL_NETLIST = $(STAGE_DIR)/6_final.v
@@ -269,10 +272,19 @@ SIGNOFF_ARGS ?=
 signoff-command: $(FINAL_DB)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
+# the ECO revision: the command with its own configuration, and its count
+# of added, resized and moved cells
+SIGNOFF_ECO_CONFIG = signoff/cutter_wdu_eco.toml
+
+.PHONY: signoff-eco-command
+signoff-eco-command: $(ECO_FINAL_DB)
+	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/cutter_wdu_eco $(SIGNOFF_ARGS)
+
 # Run every check even when one fails, then fail if any did.
-signoff: $(FINAL_DB)
+signoff: $(FINAL_DB) $(ECO_FINAL_DB)
 	@status=0; \
-	for check in signoff-command check-final-floorplan check-final-layout hold-buffers clock-report scan-shift xcheck; do \
+	for check in signoff-command check-final-floorplan check-final-layout hold-buffers clock-report scan-shift xcheck \
+		eco signoff-eco-command; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

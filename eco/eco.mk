@@ -9,8 +9,10 @@ ECO_FINAL_DB = $(ECO_DIR)/6_final.odb
 ECO_MODE_SDCS = eco/func.sdc eco/shift.sdc
 
 # Repair margins. The hold margin comes on top of the 0.06 ns uncertainty.
-ECO_SLEW_MARGIN ?= 10
-ECO_CAP_MARGIN ?= 10
+# The new nets are estimated from placement, and at 10% three of them still
+# routed to more than 0.75 ns in the first trial, so slew and load keep 20%.
+ECO_SLEW_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 20
 ECO_HOLD_MARGIN ?= 0.02
 ECO_SETUP_MARGIN ?= 0.02
 

@@ -1,7 +1,8 @@
 # ECO change count
 #
 # Seen to fail with the moved limit lowered to 0.01% (ECO_MOVED_PCT=0.01),
-# and with the hold cap lowered to 0.1% (HOLD_CAP_PCT=0.1).
+# with the hold cap lowered to 0.1% (HOLD_CAP_PCT=0.1), and on a copy of the
+# ECO database with one SRAM moved by 2 um.
 
 set added_limit [expr {[info exists ::env(ECO_CHANGED_PCT)] ? $::env(ECO_CHANGED_PCT) : 3.0}]
 set moved_limit [expr {[info exists ::env(ECO_MOVED_PCT)] ? $::env(ECO_MOVED_PCT) : 2.0}]
@@ -117,6 +118,29 @@ if {$changed_pct > $added_limit} {
 puts [format "eco_count: %d moved, %.2f%% of the basis (limit %.2f%%)" $moved $moved_pct $moved_limit]
 if {$moved_pct > $moved_limit} {
   puts "eco_count: FAIL too many cells moved"
+  set status 1
+}
+
+# Hold the macros to their base places
+set base_macros [dict create]
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set base_macros [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+}
+set macros_moved 0
+foreach inst [[[$eco_db getChip] getBlock] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![dict exists $base_macros $name] ||
+      [dict get $base_macros $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    puts "eco_count: macro $name moved"
+    incr macros_moved
+  }
+}
+puts "eco_count: [dict size $base_macros] macros, $macros_moved moved"
+if {$macros_moved > 0 || [dict size $base_macros] == 0} {
+  puts "eco_count: FAIL macros must keep their base places"
   set status 1
 }
 
