@@ -290,24 +290,33 @@ signoff: $(FINAL_DB) $(ECO_FINAL_DB)
 	done; \
 	exit $$status
 
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the
-# SDC of each mode, each timing view from a session of its own
-VIEW_DIR = build/views
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF of each
+# corner and the SDC of each mode, each timing view from a session of its
+# own with that corner's parasitics. VIEW_REVISION=eco gives the ECO's.
+VIEW_REVISION ?= base
+VIEW_DIR = build/views/$(VIEW_REVISION)
+VIEW_STAGE = $(FLOW_WORK)/results/ihp-sg13g2/cutter_wdu/$(VIEW_REVISION)
+VIEW_SDC_DIR = $(if $(filter eco,$(VIEW_REVISION)),eco,constraints)
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SRAM_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
 FAST_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
-VIEW_RUN = VIEW_DB=$(abspath $(FINAL_DB)) VIEW_SPEF=$(abspath $(STAGE_DIR)/6_final.spef) VIEW_DIR=$(VIEW_DIR) \
+VIEW_RUN = VIEW_DB=$(abspath $(VIEW_STAGE))/6_final.odb VIEW_DIR=$(VIEW_DIR) \
 	openroad -no_init -no_splash -exit scripts/write_views.tcl
 
 .PHONY: views
-views: $(FINAL_DB)
+views:
+	test -f $(VIEW_STAGE)/6_final.odb -a -f $(VIEW_STAGE)/signoff_rc/slow.spef -a -f $(VIEW_STAGE)/signoff_rc/fast.spef
 	mkdir -p $(VIEW_DIR)
-	VIEW_LIBS="$(SLOW_VIEW_LIBS)" VIEW_CORNER=slow VIEW_SDC=constraints/func.sdc VIEW_LEF=1 $(VIEW_RUN)
-	VIEW_LIBS="$(FAST_VIEW_LIBS)" VIEW_CORNER=fast VIEW_SDC=constraints/func.sdc $(VIEW_RUN)
-	VIEW_LIBS="$(SLOW_VIEW_LIBS)" VIEW_CORNER=slow VIEW_SDC=constraints/shift.sdc $(VIEW_RUN)
-	cp $(FINAL_GDS) $(VIEW_DIR)/cutter_wdu.gds
-	cp $(FINAL_NETLIST) $(VIEW_DIR)/cutter_wdu.v
-	cp $(STAGE_DIR)/6_final.spef $(VIEW_DIR)/cutter_wdu.spef
+	VIEW_LIBS="$(SLOW_VIEW_LIBS)" VIEW_CORNER=slow VIEW_SPEF=$(VIEW_STAGE)/signoff_rc/slow.spef \
+		VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc VIEW_LEF=1 $(VIEW_RUN)
+	VIEW_LIBS="$(FAST_VIEW_LIBS)" VIEW_CORNER=fast VIEW_SPEF=$(VIEW_STAGE)/signoff_rc/fast.spef \
+		VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc $(VIEW_RUN)
+	VIEW_LIBS="$(SLOW_VIEW_LIBS)" VIEW_CORNER=slow VIEW_SPEF=$(VIEW_STAGE)/signoff_rc/slow.spef \
+		VIEW_SDC=$(VIEW_SDC_DIR)/shift.sdc $(VIEW_RUN)
+	cp $(VIEW_STAGE)/6_final.gds $(VIEW_DIR)/cutter_wdu.gds
+	cp $(VIEW_STAGE)/6_final.v $(VIEW_DIR)/cutter_wdu.v
+	cp $(VIEW_STAGE)/signoff_rc/slow.spef $(VIEW_DIR)/cutter_wdu_slow.spef
+	cp $(VIEW_STAGE)/signoff_rc/fast.spef $(VIEW_DIR)/cutter_wdu_fast.spef
 	@ls -l $(VIEW_DIR)

@@ -52,6 +52,64 @@ foreach net [$block getNets] {
 # Repair slew and load, then setup by sizing before buffering, then hold.
 # The clock nets are left alone.
 repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(ROUTE_REPAIR_CAP_MARGIN)
+# Upsize the drivers that repair_design leaves near or over their limits.
+# On some routed nets it neither resizes nor rebuffers (run 13), so each
+# driver of a pin within the margin of its slew limit steps up one drive.
+# An SRAM output over its load limit gets a buffer at the pin instead.
+proc cutter_stronger {master} {
+  set steps {buf_1 buf_4 buf_2 buf_8 buf_4 buf_16 buf_8 buf_16 inv_1 inv_4 inv_2 inv_8
+    inv_4 inv_16 inv_8 inv_16}
+  regexp {^sg13g2_(.*)$} $master -> base
+  if {[dict exists $steps $base]} { return sg13g2_[dict get $steps $base] }
+  if {[regexp {^(.*)_1$} $base -> family] && [get_lib_cells -quiet */sg13g2_${family}_2] ne ""} {
+    return sg13g2_${family}_2
+  }
+  return ""
+}
+
+set slew_limit 1.2
+set_max_transition [expr {$slew_limit * (1.0 - $::env(ROUTE_REPAIR_SLEW_MARGIN) / 100.0)}] [current_design]
+set report [file join $::env(REPORTS_DIR) route_repair_slew.rpt]
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
+set_max_transition $slew_limit [current_design]
+set stream [open $report]
+set lines [split [read $stream] "\n"]
+close $stream
+
+set upsized 0
+set sram_buffers 0
+set done [dict create]
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq "" || [dict exists $done [get_full_name $driver]]} continue
+  dict set done [get_full_name $driver] 1
+  set inst [get_cells -of_objects $driver]
+  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  if {[[$db_inst getMaster] isBlock]} {
+    set iterm [sta::sta_to_db_pin $driver]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set safe [regsub -all {[^A-Za-z0-9_]} [$iterm getName] _]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_buffer_$safe -net_name sram_net_$safe
+    incr sram_buffers
+  } elseif {![$db_inst isDoNotTouch] &&
+            [[[sta::sta_to_db_pin $driver] getNet] getSigType] ne "CLOCK"} {
+    set stronger [cutter_stronger [[$db_inst getMaster] getName]]
+    if {$stronger ne ""} {
+      replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+      incr upsized
+    }
+  }
+}
+puts "route_repair: $upsized drivers upsized, $sram_buffers SRAM outputs buffered at the pin"
+
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
   -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)

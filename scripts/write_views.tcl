@@ -6,10 +6,18 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+read_spef $::env(VIEW_SPEF)
+
+# Read the mode's constraints without their input driving cells. The timing
+# model would otherwise count the driver into every arc from an input, and
+# the chip level adds its own.
+rename set_driving_cell cutter_set_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF)
+rename set_driving_cell {}
+rename cutter_set_driving_cell set_driving_cell
 
 set corner $::env(VIEW_CORNER)
 set mode [file rootname [file tail $::env(VIEW_SDC)]]
@@ -22,7 +30,6 @@ write_sdc -no_timestamp ${stem}_$mode.sdc
 # Write the timing model without the ports' own drivers and the clock source
 # latency, which the chip level times itself
 if {$mode eq "func"} {
-  set_input_transition 0.0 [all_inputs]
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name cutter_wdu_$corner ${stem}_$corner.lib
   puts "write_views: wrote ${stem}_$corner.lib"
