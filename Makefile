@@ -280,8 +280,10 @@ SIGNOFF_ECO_CONFIG = signoff/cutter_wdu_eco.toml
 signoff-eco-command: $(ECO_FINAL_DB)
 	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/cutter_wdu_eco $(SIGNOFF_ARGS)
 
-# Run every check even when one fails, then fail if any did.
-signoff: $(FINAL_DB) $(ECO_FINAL_DB)
+# Run every check even when one fails, then fail if any did. The ECO
+# revision is built by its own checks, so that a failure there leaves the
+# base's checks to run.
+signoff: $(FINAL_DB)
 	@status=0; \
 	for check in signoff-command check-final-floorplan check-final-layout hold-buffers clock-report scan-shift xcheck \
 		eco signoff-eco-command; do \
