@@ -10,25 +10,25 @@ The ports and registers are specified in `Cutter-WDU interface <interface.rst>`_
 Views
 -----
 
-``make views`` builds every view from a clean checkout into ``build/views``. Each Liberty model is written in an OpenROAD session that loads only its own corner, from the routed database with the flow's extracted SPEF, and without the ports' drivers or the clock source latency, which the chip level times itself.
+``make views`` builds the base revision's views into ``build/views/base``, and ``make views VIEW_REVISION=eco`` the ECO revision's into ``build/views/eco``, after ``make signoff`` (or ``make final`` and ``make eco``) has built the layouts. Each Liberty model is written in an OpenROAD session that loads only its own corner, with that corner's parasitics, and reads the mode's constraints without their input driving cells and without the clock source latency, which the chip level times itself. The parasitics are those of the sign-off corners: the routed layout extracted with the platform's rules and scaled to 1.12 times the capacitance at the slow corner and 0.88 times at the fast one.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-   * - GDS
+   * - GDS (``cutter_wdu.gds``)
      - Full layout of the block
-   * - LEF
+   * - LEF (``cutter_wdu.lef``)
      - Abstract with the bounding box as its size, signal pins, TopMetal1 supply pins, and obstructions on every routing layer over the L only. The notch is free of obstructions.
-   * - Liberty
-     - Timing models of the block's ports in the ``func`` mode, ``cutter_wdu_slow.lib`` and ``cutter_wdu_fast.lib``
-   * - Netlist
+   * - Liberty (``cutter_wdu_slow.lib``, ``cutter_wdu_fast.lib``)
+     - Timing models of the block's ports in the ``func`` mode, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C)
+   * - Netlist (``cutter_wdu.v``)
      - Gate-level Verilog with scan chains stitched
-   * - SPEF
-     - Parasitics of the routed block, extracted by the flow with the platform's rules at one RC corner
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes, as read after the tree and written out flat
+   * - SPEF (``cutter_wdu_slow.spef``, ``cutter_wdu_fast.spef``)
+     - Parasitics of the routed block at each corner
+   * - SDC (``cutter_wdu_func.sdc``, ``cutter_wdu_shift.sdc``)
+     - The block's constraints for each mode, as read after the tree and written out flat. The ECO revision's carry its 0.06 ns hold uncertainty and 0.75 ns transition limit.
 
 Outline and pins
 ----------------

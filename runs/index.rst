@@ -134,6 +134,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (router), 0 (kit deck, main rules)
      - 1.144 mm2, 51.1%, 1.51% hold buffers
 
+   * - `13 repair on the routed layout with sign-off parasitics <13-route-repair.rst>`__, on run 12's layout
+     - detailed route after repair
+     - +0.113 (extracted, trial 1)
+     - 0
+     - +0.026 fast (trial 1)
+     - 0
+     - 0 (router)
+     - 120 to 125 cells added or resized
+
+   * - `14 closure run <14-closure.rst>`__, flow 7c222e7, RTL 234b6f5
+     - final, GDS, sign-off
+     - +0.246 (extracted)
+     - 0
+     - +0.151 slow, +0.032 fast
+     - 0
+     - 0 (router), 0 (kit deck, main rules)
+     - 1.149 mm2, 1 slew miss
+
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10 and 12.
 
 RTL freeze is declared at commit ``acc903f`` (run 12). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 12, which the sign-off command's record check compares later runs against.
