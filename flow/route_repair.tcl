@@ -112,7 +112,10 @@ puts "route_repair: $upsized drivers upsized, $sram_buffers SRAM outputs buffere
 
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
   -sequence "unbuffer,sizeup,swap,buffer,clone"
-repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+# Aim hold 0.04 ns above the margin. The changed nets are timed on global
+# route estimates, and after rerouting an SRAM address pin lost 0.043 ns of
+# the 0.04 ns margin in the third trial (run 13).
+repair_timing -hold -hold_margin [expr {$::env(ROUTE_REPAIR_HOLD_MARGIN) + 0.04}]
 cutter_repair_report "after repair, routed parasitics on unchanged nets"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
