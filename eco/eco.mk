@@ -13,7 +13,10 @@ ECO_MODE_SDCS = eco/func.sdc eco/shift.sdc
 # routed to more than 0.75 ns in the first trial, so slew and load keep 20%.
 ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
-ECO_HOLD_MARGIN ?= 0.02
+# Hold aims 0.05 ns above the new uncertainty, since the changed nets are
+# timed on placement estimates and the base's routed repair lost up to
+# 0.043 ns of hold margin at an SRAM address pin once they were routed.
+ECO_HOLD_MARGIN ?= 0.05
 ECO_SETUP_MARGIN ?= 0.02
 
 # Each session runs in the ECO variant's own folders
