@@ -70,11 +70,14 @@ puts "eco: [llength $clock_nets] clock nets kept as they are"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 eco_report "after transition repair"
 
-# Buffer at its driver each signal net that still misses. These are mostly
-# registers, which keep their size, on long scan and data wires that
-# repair_design takes for short ones.
+# Buffer at its driver each signal net that still misses, or comes within
+# the slew margin of the limit. These are mostly registers, which keep their
+# size, on long scan and data wires that repair_design takes for short ones.
+# Without the margin, one such net routed to exactly 0.75 ns in the trial.
 set slew_report $::env(REPORTS_DIR)/5_2_eco_transition.rpt
+set_max_transition [expr {0.75 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $slew_report
+set_max_transition 0.75 [current_design]
 set stream [open $slew_report]
 set missed [dict create]
 foreach line [split [read $stream] \n] {
