@@ -2,7 +2,8 @@
 #
 # The main configuration runs the deck's main rules only. The extra rule sets
 # run on one thread and take hours at this size, so they run here on their
-# own, in the background: signoff run signoff/cutter_wdu_drc_full.toml --only drc
+# own, in the background, with the density rules: signoff run
+# signoff/cutter_wdu_drc_full.toml --only drc
 include = "signoff/cutter_wdu.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
@@ -26,6 +27,7 @@ sdc = ["constraints/shift.sdc"]
 
 [decks]
 extra_rules = true
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
