@@ -30,6 +30,8 @@ Views
    * - SDC (``cutter_wdu_func.sdc``, ``cutter_wdu_shift.sdc``)
      - The block's constraints for each mode, as read after the tree and written out flat. The ECO revision's carry its 0.06 ns hold uncertainty and 0.75 ns transition limit.
 
+What was checked on them: the GDS is the one that the sign-off command passed through DRC (the kit deck's main rules) and LVS. The netlist is the final layout's, which the sign-off command proved equivalent to the synthesized netlist and simulated with the testbench. The SPEF comes from the flow's extraction with sign-off's corner factors, and the flow's routed timing on it agreed with sign-off's within 1 ps of setup and hold slack (release 1.0, base revision). The LEF's obstructions were cut to the L by the script that writes it, which fails if it finds no full-box obstruction to cut. The Liberty models were not simulated or compared against flat timing of the block.
+
 Outline and pins
 ----------------
 
@@ -77,12 +79,30 @@ TopMetal2 belongs to the chip. You must connect the chip's TopMetal2 straps to t
 IR drop
 ~~~~~~~
 
-The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block dropped 0.29% (3.5 mV) on the workload with its TopMetal1 pins taken as ideal sources (``runs/``, the sign-off at RTL freeze), and the chip's grid may use what remains of the 2%.
+The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of release 1.0 dropped 0.24% (2.8 mV) on VSS and 0.15% (1.8 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources (``runs/``, release 1.0), and the chip's grid may use what remains of the 2%.
 
 Clocks
 ------
 
-clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced: at sign-off clk_core and clk_cfg reach their port registers 2.33 and 2.31 ns after their ports at the slow corner, and 1.05 ns at the fast corner.
+clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. At the sign-off of release 1.0 the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - clk_core
+     - 2.31 ns
+     - 1.50 ns
+     - 1.04 ns
+   * - clk_cfg
+     - 2.36 ns
+     - 1.54 ns
+     - 1.08 ns
+
+Every port register lies within 0.19 ns of its clock's mean at every corner.
 
 The AXI ports are timed on clk_cfg. You must drive and sample them with clk_cfg, or with a clock in phase with it at the ports.
 

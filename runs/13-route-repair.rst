@@ -70,13 +70,13 @@ Sign-off read -1.029 ns, 45 slew misses and hold -0.008 ns at fast on the same l
    * - 3, with the leftover drivers upsized
      - 125
      - 306
-     - +0.107 before rerouting
-     - +0.041 before rerouting
-     - 0 before rerouting
-     - 0 before rerouting
-     - see the note below
+     - +0.112
+     - -0.002
+     - 0
+     - 0
+     - 0 violations, three antenna rounds
 
-In trial 1 the resizer had no estimate for the nets it changed and timed them without wires (EST-0027), so some repaired nets routed to slews of 1.55 ns. Trial 2 estimates them from incremental global routes and read the constraints after the parasitics, so hold repair added 11 buffers instead of 59. It left 9 slew and 1 load miss, which ``repair_design`` had seen and neither resized nor rebuffered: a ``sg13g2_buf_1`` driving 1.30 ns into five registers, for example. Trial 3 therefore steps up the driver of each pin within the repair margin of its slew limit by one drive (``sg13g2_buf_1`` to ``sg13g2_buf_4``, a ``_1`` cell to its ``_2``), and buffers an SRAM output over its load limit at the pin. It upsized 4 drivers and buffered 1 SRAM output, and the resizer's view then showed no miss. The SRAM output ``u_work_odd_buffer`` ``A_DOUT[7]`` (69 fF against 64 fF) was not repaired in either trial, so the base flow now drives every SRAM output that reaches more than 150 um from its pin through a buffer placed at the pin, before global routing.
+In trial 1 the resizer had no estimate for the nets it changed and timed them without wires (EST-0027), so some repaired nets routed to slews of 1.55 ns. Trial 2 estimates them from incremental global routes and read the constraints after the parasitics, so hold repair added 11 buffers instead of 59. It left 9 slew and 1 load miss, which ``repair_design`` had seen and neither resized nor rebuffered: a ``sg13g2_buf_1`` driving 1.30 ns into five registers, for example. Trial 3 therefore steps up the driver of each pin within the repair margin of its slew limit by one drive (``sg13g2_buf_1`` to ``sg13g2_buf_4``, a ``_1`` cell to its ``_2``), and buffers an SRAM output over its load limit at the pin. It upsized 4 drivers and buffered 1 SRAM output, and after rerouting no slew or load miss was left. Hold at the fast corner then read -0.002 ns at an SRAM address pin (``u_coef_store``, ``A_ADDR[1]``), which had been repaired to the 0.04 ns margin on a global-route estimate of its changed net. Hold repair in the stage now aims 0.04 ns above its margin, and the ECO's 0.05 ns above its uncertainty, for that estimate error. The SRAM output ``u_work_odd_buffer`` ``A_DOUT[7]`` (69 fF against 64 fF) was not repaired in either trial, so the base flow now drives every SRAM output that reaches more than 150 um from its pin through a buffer placed at the pin, before global routing.
 
 Also tried
 ----------

@@ -152,6 +152,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (router), 0 (kit deck, main rules)
      - 1.149 mm2, 1 slew miss
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10 and 12.
+   * - `15 release 1.0, base revision <15-release.rst>`__, commit 06eb1b4
+     - final, GDS, sign-off: SIGNOFF PASS
+     - +0.246 (extracted)
+     - 0
+     - +0.151 slow, +0.053 fast
+     - 0
+     - 0 (router), 0 (kit deck, main rules)
+     - 1.150 mm2, 51.3%, 1.69% hold buffers
 
-RTL freeze is declared at commit ``acc903f`` (run 12). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 12, which the sign-off command's record check compares later runs against.
+   * - `15 release 1.0, ECO revision <15-release.rst>`__, commit 06eb1b4
+     - ECO, final, GDS, sign-off: SIGNOFF PASS
+     - +0.284 (extracted)
+     - 0
+     - +0.174 slow, +0.042 fast (0.06 ns uncertainty)
+     - 0
+     - 0 (router), 0 (kit deck, main rules)
+     - 1.154 mm2, 51.4%, 404 cells added or resized
+
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12 and 15.
+
+RTL freeze is declared at commit ``acc903f`` (run 12), and release 1.0 at commit ``06eb1b4`` (run 15). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 15 for both revisions, which the sign-off command's record check compares later runs against.
