@@ -286,7 +286,7 @@ signoff-eco-command: $(ECO_FINAL_DB)
 signoff: $(FINAL_DB)
 	@status=0; \
 	for check in signoff-command check-final-floorplan check-final-layout hold-buffers clock-report scan-shift xcheck \
-		eco signoff-eco-command; do \
+		eco signoff-eco-command scan-shift-eco; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
