@@ -206,9 +206,25 @@ KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 
+LAYOUT_NOTCH = $(shell echo 'source flow/outline.tcl; puts "$$outline::notch_x $$outline::notch_y"' | tclsh)
+
 place-png:
 	CHECK_DB=$(CHECK_DB) DEF_FILE=$(PLACE_PNG:.png=.def) openroad -no_init -exit scripts/write_def.tcl
-	klayout -zz -r scripts/layout_png.py -rd def=$(PLACE_PNG:.png=.def) -rd lefs="$(KIT_LEFS)" -rd png=$(PLACE_PNG)
+	klayout -zz -r scripts/layout_png.py -rd def=$(PLACE_PNG:.png=.def) -rd lefs="$(KIT_LEFS)" \
+		-rd notch="$(LAYOUT_NOTCH)" -rd title="cutter_wdu placed" -rd png=$(PLACE_PNG)
+
+# picture of the final layout of one revision (LAYOUT_REVISION=base or eco)
+# for the README: SRAMs, cells by kind and signal wires, without the supply
+LAYOUT_REVISION ?= base
+LAYOUT_DEF = $(FLOW_WORK)/results/ihp-sg13g2/cutter_wdu/$(LAYOUT_REVISION)/6_final.def
+LAYOUT_PNG ?= build/layout/cutter_wdu_$(LAYOUT_REVISION).png
+
+.PHONY: layout-png
+layout-png:
+	test -f $(LAYOUT_DEF)
+	mkdir -p $(dir $(LAYOUT_PNG))
+	klayout -zz -r scripts/layout_png.py -rd def=$(LAYOUT_DEF) -rd lefs="$(KIT_LEFS)" \
+		-rd notch="$(LAYOUT_NOTCH)" -rd title="cutter_wdu $(LAYOUT_REVISION)" -rd png=$(LAYOUT_PNG)
 
 # CI: synthesis, floorplan, global placement and legalization, then the
 # checks on the legal placement

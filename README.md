@@ -45,6 +45,7 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit 
 | `make signoff` | The whole flow to GDS with the repair on the routed layout, `signoff run signoff/cutter_wdu.toml`, and the project's own checks (floorplan and notch on the final layout, TopMetal2 spacing, hold-buffer area, clock tree, scan shift, four-state reset); then the ECO revision, its count of changed cells and `signoff run signoff/cutter_wdu_eco.toml`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco` | The hold and transition ECO on the routed base (`eco/`), to GDS, with its routed timing and change count |
 | `make views` | The base revision's hand-off views in `build/views/base`: GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF at each corner and the SDC of both modes; `make views VIEW_REVISION=eco` gives the ECO revision's in `build/views/eco` |
+| `make layout-png` | A picture of the base revision's final layout in `build/layout/cutter_wdu_base.png`, with the SRAMs by instance name, the cells coloured by kind, the signal wires and the notch hatched; `LAYOUT_REVISION=eco` draws the ECO revision |
 | `make vectors` | Regenerates the model's vectors in `tests/cases/vectors` |
 
 `build/` holds every generated file and is never committed.
