@@ -166,6 +166,43 @@ routed-timing:
 	done
 	@grep -h "^routed_timing:" $(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(FLOW_VARIANT)/6_routed_timing_*.log
 
+# Density fill on the final GDS of a revision. The fill lies in the GDS
+# only: the database and sign-off's parasitics have none.
+$(eval $(call stage_stamp,fill,flow/fill.py flow/outline.tcl))
+FILL_NOTCH = $(shell echo 'source flow/outline.tcl; puts "$$outline::notch_x $$outline::notch_y"' | tclsh)
+
+define fill_gds
+$(1)/6_filled.gds: $(1)/6_final.odb $(STAMPS)/fill.stamp
+	mkdir -p $(1)/fill
+	klayout -zz -r flow/fill.py -rd input=$(1)/6_final.gds -rd output=$(1)/fill/filled.gds \
+		-rd notch="$$(FILL_NOTCH)" -rd report=$(1)/fill/density.txt -rd shapes=$(1)/fill/metal_fill.txt
+	mv $(1)/fill/filled.gds $$@
+endef
+
+FILLED_GDS = $(STAGE_DIR)/6_filled.gds
+$(eval $(call fill_gds,$(STAGE_DIR)))
+
+.PHONY: fill fill-timing
+fill: $(FILLED_GDS)
+
+# Timing with the metal fill extracted as grounded wires, an upper bound on
+# its coupling, beside the timing without fill
+FILL_RC_DIR = $(STAGE_DIR)/fill_rc
+
+fill-timing: $(FILLED_GDS)
+	$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/fill_parasitics.tcl RUN_LOG_NAME_STEM=6_fill_extract \
+		EXTRACT_DB=$(abspath $(FINAL_DB)) FILL_SHAPES=$(abspath $(STAGE_DIR))/fill/metal_fill.txt \
+		EXTRACT_DIR=$(abspath $(FILL_RC_DIR))
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+		for corner in slow fast; do \
+			$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl CORNERS=$$corner \
+				RUN_LOG_NAME_STEM=6_fill_timing_$$(basename $$sdc .sdc)_$$corner \
+				TIMING_DB=$(abspath $(FINAL_DB)) TIMING_SDC=$(CURDIR)/$$sdc TIMING_CORNER=$$corner \
+				EXTRACT_DIR=$(abspath $(FILL_RC_DIR)) || exit 1; \
+		done; \
+	done
+	scripts/fill_timing.sh $(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(FLOW_VARIANT)
+
 # checks on the placed database
 check-constraints:
 	@for sdc in $(MODE_SDCS); do \
@@ -268,8 +305,8 @@ FINAL_NETLIST = $(STAGE_DIR)/6_final.v
 
 .PHONY: signoff signoff-command check-final-layout hold-buffers clock-report
 
-check-final-layout: $(FINAL_DB)
-	klayout -zz -r scripts/check_final_layout.py -rd gds=$(FINAL_GDS)
+check-final-layout: $(FILLED_GDS)
+	klayout -zz -r scripts/check_final_layout.py -rd gds=$(FILLED_GDS)
 
 hold-buffers: $(FINAL_DB)
 	CHECK_DB=$(abspath $(FINAL_DB)) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
@@ -285,7 +322,7 @@ clock-report: $(FINAL_DB)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-signoff-command: $(FINAL_DB)
+signoff-command: $(FINAL_DB) $(FILLED_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # the ECO revision: the command with its own configuration, and its count
@@ -293,7 +330,7 @@ signoff-command: $(FINAL_DB)
 SIGNOFF_ECO_CONFIG = signoff/cutter_wdu_eco.toml
 
 .PHONY: signoff-eco-command
-signoff-eco-command: $(ECO_FINAL_DB)
+signoff-eco-command: $(ECO_FINAL_DB) $(ECO_FILLED_GDS)
 	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/cutter_wdu_eco $(SIGNOFF_ARGS)
 
 # Run every check even when one fails, then fail if any did. The ECO
@@ -301,8 +338,8 @@ signoff-eco-command: $(ECO_FINAL_DB)
 # base's checks to run.
 signoff: $(FINAL_DB)
 	@status=0; \
-	for check in signoff-command check-final-floorplan check-final-layout hold-buffers clock-report scan-shift xcheck \
-		eco signoff-eco-command scan-shift-eco; do \
+	for check in signoff-command check-final-floorplan check-final-layout fill-timing hold-buffers clock-report \
+		scan-shift xcheck eco signoff-eco-command eco-fill-timing scan-shift-eco; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
@@ -325,7 +362,7 @@ VIEW_RUN = VIEW_DB=$(abspath $(VIEW_STAGE))/6_final.odb VIEW_DIR=$(VIEW_DIR) \
 
 .PHONY: views
 views:
-	test -f $(VIEW_STAGE)/6_final.odb -a -f $(VIEW_STAGE)/signoff_rc/slow.spef -a -f $(VIEW_STAGE)/signoff_rc/fast.spef
+	test -f $(VIEW_STAGE)/6_final.odb -a -f $(VIEW_STAGE)/6_filled.gds -a -f $(VIEW_STAGE)/signoff_rc/slow.spef -a -f $(VIEW_STAGE)/signoff_rc/fast.spef
 	mkdir -p $(VIEW_DIR)
 	VIEW_LIBS="$(SLOW_VIEW_LIBS)" VIEW_CORNER=slow VIEW_SPEF=$(VIEW_STAGE)/signoff_rc/slow.spef \
 		VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc VIEW_LEF=1 $(VIEW_RUN)
@@ -333,7 +370,7 @@ views:
 		VIEW_SDC=$(VIEW_SDC_DIR)/func.sdc $(VIEW_RUN)
 	VIEW_LIBS="$(SLOW_VIEW_LIBS)" VIEW_CORNER=slow VIEW_SPEF=$(VIEW_STAGE)/signoff_rc/slow.spef \
 		VIEW_SDC=$(VIEW_SDC_DIR)/shift.sdc $(VIEW_RUN)
-	cp $(VIEW_STAGE)/6_final.gds $(VIEW_DIR)/cutter_wdu.gds
+	cp $(VIEW_STAGE)/6_filled.gds $(VIEW_DIR)/cutter_wdu.gds
 	cp $(VIEW_STAGE)/6_final.v $(VIEW_DIR)/cutter_wdu.v
 	cp $(VIEW_STAGE)/signoff_rc/slow.spef $(VIEW_DIR)/cutter_wdu_slow.spef
 	cp $(VIEW_STAGE)/signoff_rc/fast.spef $(VIEW_DIR)/cutter_wdu_fast.spef

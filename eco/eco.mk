@@ -78,3 +78,24 @@ ECO_COUNT_DB ?= $(ECO_ROUTE_DB)
 
 eco-count:
 	ECO_DB=$(abspath $(ECO_COUNT_DB)) $(ECO_COUNT)
+
+# Density fill, and timing with the fill as grounded wires, as the base's
+ECO_FILLED_GDS = $(ECO_DIR)/6_filled.gds
+$(eval $(call fill_gds,$(ECO_DIR)))
+
+.PHONY: eco-fill eco-fill-timing
+eco-fill: $(ECO_FILLED_GDS)
+
+eco-fill-timing: $(ECO_FILLED_GDS)
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/fill_parasitics.tcl RUN_LOG_NAME_STEM=6_fill_extract \
+		EXTRACT_DB=$(abspath $(ECO_FINAL_DB)) FILL_SHAPES=$(abspath $(ECO_DIR))/fill/metal_fill.txt \
+		EXTRACT_DIR=$(abspath $(ECO_DIR))/fill_rc
+	@for sdc in $(ECO_MODE_SDCS); do \
+		for corner in slow fast; do \
+			$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl CORNERS=$$corner \
+				RUN_LOG_NAME_STEM=6_fill_timing_$$(basename $$sdc .sdc)_$$corner \
+				TIMING_DB=$(abspath $(ECO_FINAL_DB)) TIMING_SDC=$(CURDIR)/$$sdc TIMING_CORNER=$$corner \
+				EXTRACT_DIR=$(abspath $(ECO_DIR))/fill_rc || exit 1; \
+		done; \
+	done
+	scripts/fill_timing.sh $(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(ECO_VARIANT)

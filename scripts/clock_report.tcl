@@ -26,6 +26,9 @@ if {[info exists ::env(CHECK_SPEF_SLOW)]} {
 set mode [file rootname [file tail $::env(CHECK_SDC)]]
 puts "clock_report: $mode on [file tail $::env(CHECK_DB)], $parasitics parasitics"
 
+# Register skew targets at the slow corner, from the plan's clock tree section
+set skew_targets [dict create clk_core 0.85]
+
 # Insertion delay and skew by clock and sink kind. Arrivals and slews are
 # the latest over the corners loaded, which is the slow one.
 set corner worst
@@ -42,9 +45,15 @@ foreach pass {1} {
       set sorted [lsort -real $values]
       set total 0.0
       foreach value $values { set total [expr {$total + $value}] }
-      puts [format "clock_report: %s %-8s %-9s %5d pins, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+      set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+      set target ""
+      if {$kind eq "registers" && [dict exists $skew_targets $clock_name]} {
+        set limit [dict get $skew_targets $clock_name]
+        set target [format ", plan's target %.3f ns %s" $limit [expr {$skew <= $limit ? "met" : "missed"}]]
+      }
+      puts [format "clock_report: %s %-8s %-9s %5d pins, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns%s" \
         $corner $clock_name $kind [llength $values] [lindex $sorted 0] [lindex $sorted end] \
-        [expr {$total / [llength $values]}] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+        [expr {$total / [llength $values]}] $skew $target]
     }
   }
 

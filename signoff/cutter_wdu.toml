@@ -14,7 +14,7 @@ results = "build/flow/results/ihp-sg13g2/cutter_wdu/base"
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+gds = "$results/6_filled.gds"
 
 # modes
 [[mode]]
@@ -25,11 +25,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The kit deck's main rules, as a release runs them at this size. The extra
-# rule sets run on one thread and took over 48 minutes on the first layout
-# without finishing.
+# The kit deck's main rules, as a release runs them at this size, and its
+# density rules on the filled GDS. The extra rule sets run on one thread for
+# hours at this size (signoff/cutter_wdu_drc_full.toml).
 [decks]
 extra_rules = false
+density = true
 
 # memories
 [[macro]]

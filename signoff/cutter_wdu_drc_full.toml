@@ -1,9 +1,10 @@
-# Cutter-WDU: the kit deck with its extra rule sets, on the final GDS
+# Cutter-WDU: the kit deck with its extra rule sets, on the filled GDS
 #
 # The main configuration runs the deck's main rules only. The extra rule sets
 # run on one thread and take hours at this size, so they run here on their
 # own, in the background, with the density rules: signoff run
-# signoff/cutter_wdu_drc_full.toml --only drc
+# signoff/cutter_wdu_drc_full.toml --only drc, and for the ECO revision with
+# -D results=build/flow/results/ihp-sg13g2/cutter_wdu/eco
 include = "signoff/cutter_wdu.limits.toml"
 design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
@@ -15,7 +16,7 @@ results = "build/flow/results/ihp-sg13g2/cutter_wdu/base"
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+gds = "$results/6_filled.gds"
 
 [[mode]]
 name = "func"

@@ -16,7 +16,7 @@ base = "build/flow/results/ihp-sg13g2/cutter_wdu/base"
 [files]
 synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+gds = "$results/6_filled.gds"
 
 # modes, with the production stepping's hold uncertainty and transition
 [[mode]]
@@ -41,9 +41,11 @@ start = "$base/5_2_route.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "logic"]
 reason = "the ECO adds and resizes cells on data nets only, with the clock tree, pins and outline of the base"
 
-# The kit deck's main rules, as a release runs them at this size
+# The kit deck's main rules, as a release runs them at this size, and its
+# density rules on the filled GDS
 [decks]
 extra_rules = false
+density = true
 
 # memories
 [[macro]]
