@@ -166,21 +166,30 @@ routed-timing:
 	done
 	@grep -h "^routed_timing:" $(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(FLOW_VARIANT)/6_routed_timing_*.log
 
-# Density fill on the final GDS of a revision. The fill lies in the GDS
-# only: the database and sign-off's parasitics have none.
-$(eval $(call stage_stamp,fill,flow/fill.py flow/outline.tcl))
+# Density fill on the final GDS of a revision (stage folder, variant, mode
+# SDC). The fill lies in the GDS only: the database and sign-off's
+# parasitics have none. It keeps clear of the nets whose pins come within
+# FILL_SLEW_MARGIN of the transition limit without fill.
+$(eval $(call stage_stamp,fill,flow/fill.py flow/fill_nets.tcl flow/extract.tcl flow/outline.tcl))
 FILL_NOTCH = $(shell echo 'source flow/outline.tcl; puts "$$outline::notch_x $$outline::notch_y"' | tclsh)
+FILL_SLEW_MARGIN ?= 0.15
 
 define fill_gds
 $(1)/6_filled.gds: $(1)/6_final.odb $(STAMPS)/fill.stamp
 	mkdir -p $(1)/fill
+	$(ORFS_SCRIPT) FLOW_VARIANT=$(2) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_fill_nets_extract \
+		EXTRACT_DB=$(abspath $(1))/6_final.odb EXTRACT_DIR=$(abspath $(1))/fill/rc
+	$(ORFS_SCRIPT) FLOW_VARIANT=$(2) RUN_SCRIPT=$(CURDIR)/flow/fill_nets.tcl RUN_LOG_NAME_STEM=6_fill_nets CORNERS=slow \
+		TIMING_DB=$(abspath $(1))/6_final.odb TIMING_SDC=$(CURDIR)/$(3) EXTRACT_DIR=$(abspath $(1))/fill/rc \
+		FILL_SLEW_MARGIN=$(FILL_SLEW_MARGIN) FILL_NETS=$(abspath $(1))/fill/nets.txt
 	klayout -zz -r flow/fill.py -rd input=$(1)/6_final.gds -rd output=$(1)/fill/filled.gds \
-		-rd notch="$$(FILL_NOTCH)" -rd report=$(1)/fill/density.txt -rd shapes=$(1)/fill/metal_fill.txt
+		-rd notch="$$(FILL_NOTCH)" -rd report=$(1)/fill/density.txt -rd shapes=$(1)/fill/metal_fill.txt \
+		-rd nets=$(1)/fill/nets.txt -rd def=$(1)/6_final.def
 	mv $(1)/fill/filled.gds $$@
 endef
 
 FILLED_GDS = $(STAGE_DIR)/6_filled.gds
-$(eval $(call fill_gds,$(STAGE_DIR)))
+$(eval $(call fill_gds,$(STAGE_DIR),$(FLOW_VARIANT),constraints/func.sdc))
 
 .PHONY: fill fill-timing
 fill: $(FILLED_GDS)

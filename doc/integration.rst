@@ -81,6 +81,70 @@ IR drop
 
 The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of release 1.0 dropped 0.24% (2.8 mV) on VSS and 0.15% (1.8 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources (``runs/``, release 1.0), and the chip's grid may use what remains of the 2%.
 
+Fill and density
+----------------
+
+The delivered GDS is filled to the kit's density rules. Fill is added to the GDS after the final routing of each revision, on the kit's filler layers (datatype 22), and the database, the LEF and the netlist have none. The block boundary is drawn on the kit's prBoundary layer as the L, so that the density rules count the block's own area and not the notch.
+
+- Activ and GatPoly fill lies only between cells, never over a cell outline, and keeps the kit's spacing to every device layer, the wells and the cells.
+- Metal1 to Metal5 fill keeps 0.42 um from the block's own metal on its layer. Around the wires of nets whose pins come within 15% of the transition limit without fill, it keeps 2 um away on their layer and on the layers above and below.
+- TopMetal1 fill lies between the supply straps, 3 um from them.
+- No fill lies over an SRAM, in the notch, or on TopMetal2.
+
+.. list-table:: Density over the block's area (3,702,512 um2), base revision
+   :header-rows: 1
+
+   * - Layer
+     - Drawn
+     - With fill
+     - Kit's global limits
+   * - Activ
+     - 30.1%
+     - 35.4%
+     - 35 to 55%
+   * - GatPoly
+     - 18.1%
+     - 18.1%
+     - at least 15%
+   * - Metal1
+     - 24.8%
+     - 48.0%
+     - 35 to 60%
+   * - Metal2
+     - 13.5%
+     - 42.5%
+     - 35 to 60%
+   * - Metal3
+     - 15.8%
+     - 41.2%
+     - 35 to 60%
+   * - Metal4
+     - 12.4%
+     - 40.1%
+     - 35 to 60%
+   * - Metal5
+     - 7.1%
+     - 48.0%
+     - 35 to 60%
+   * - TopMetal1
+     - 7.9%
+     - 31.4%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 25 to 70%
+
+The ECO revision is within 0.3 points of these figures on every layer.
+
+What the chip's fill must do:
+
+- Add nothing inside the block's L outline on Activ, GatPoly, Metal1 to Metal5 or TopMetal1. The block is already filled there, and its timing was measured with that fill.
+- Fill the notch, which the block leaves empty. The kit deck's 800 um windows that reach into the notch count it as empty when the block is checked alone, so they reach their 25% only with the chip's own layout in the notch.
+- Bring TopMetal2 over the block to the kit's 25% with the chip's straps and fill. TopMetal2 over the block is free for them, subject to TM2.bR as given under Power.
+
+The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the table under Fill timing shows.
+
 Clocks
 ------
 

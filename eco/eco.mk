@@ -81,7 +81,7 @@ eco-count:
 
 # Density fill, and timing with the fill as grounded wires, as the base's
 ECO_FILLED_GDS = $(ECO_DIR)/6_filled.gds
-$(eval $(call fill_gds,$(ECO_DIR)))
+$(eval $(call fill_gds,$(ECO_DIR),$(ECO_VARIANT),eco/func.sdc))
 
 .PHONY: eco-fill eco-fill-timing
 eco-fill: $(ECO_FILLED_GDS)

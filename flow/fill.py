@@ -1,7 +1,8 @@
 # Cutter-WDU density fill
 #
 # klayout -zz -r flow/fill.py -rd input=IN.gds -rd output=OUT.gds -rd notch="X Y"
-#         [-rd layers=Activ,Metal1,...] [-rd report=FILL.txt]
+#         [-rd layers=Activ,Metal1,...] [-rd report=FILL.txt] [-rd shapes=BOXES.txt]
+#         [-rd nets=NETS.txt -rd def=FINAL.def [-rd net_keepout=2.0]]
 
 import json
 import os
@@ -120,6 +121,76 @@ cells.merge()
 memories.merge()
 log(f"{memories.count()} SRAMs, cells cover {area(cells):.0f} um2")
 
+# Wires of the nets near their transition limit, from the final DEF. The
+# metal fill keeps net_keepout (um) from them on their own layer and on the
+# layers above and below.
+net_keepout = float(globals().get("net_keepout", "2.0"))
+net_wires = {}
+nets_path = globals().get("nets", "")
+if nets_path:
+    def_path = globals().get("def", "")
+    if not os.path.isfile(nets_path) or not os.path.isfile(def_path):
+        fail(f"-rd nets needs the net list and -rd def=FINAL.def ({nets_path}, {def_path})")
+    with open(nets_path) as handle:
+        wanted = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    units = 1000.0
+    section = False
+    current = None
+    layer_name = None
+    previous = None
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and "MICRONS" in words:
+                units = float(words[words.index("MICRONS") + 1])
+            elif words[0] == "NETS":
+                section = True
+            elif words[:2] == ["END", "NETS"]:
+                break
+            elif section and words[0] == "-":
+                current = words[1].replace("\\", "") if words[1].replace("\\", "") in wanted else None
+                layer_name = None
+                previous = None
+            if not section or current is None:
+                continue
+            position = 0
+            while position < len(words):
+                word = words[position]
+                if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    layer_name = words[position + 1]
+                    previous = None
+                    position += 2
+                    continue
+                if word == "(" and layer_name:
+                    x, y = words[position + 1], words[position + 2]
+                    x = previous[0] if x == "*" else float(x) / units
+                    y = previous[1] if y == "*" else float(y) / units
+                    if previous is not None:
+                        box = pya.Box(um(min(x, previous[0])), um(min(y, previous[1])),
+                                      um(max(x, previous[0])), um(max(y, previous[1])))
+                        net_wires.setdefault(layer_name, pya.Region()).insert(box.enlarged(um(0.005)))
+                    previous = (x, y)
+                    position = words.index(")", position) + 1
+                    continue
+                if word == "RECT":
+                    position = words.index(")", position) + 1
+                    continue
+                position += 1
+    count = sum(region.count() for region in net_wires.values())
+    log(f"{len(wanted)} nets near their transition limit, {count} wire segments kept clear by {net_keepout:g} um")
+    if wanted and count == 0:
+        fail(f"no wires found in {def_path} for the nets in {nets_path}")
+
+
+def near_guarded(levels):
+    region = pya.Region()
+    for name in levels:
+        region += net_wires.get(name, pya.Region())
+    return grown(region, net_keepout)
+
+
 trans = drawn("TRANS.drawing")
 no_metal_fill = drawn("NoMetFiller.drawing")
 
@@ -191,11 +262,11 @@ if "Activ" in chosen:
 
 # GatPoly fill, off every cell outline and away from the Activ fill
 if "GatPoly" in chosen:
-    guarded = pya.Region()
+    devices = pya.Region()
     for name in ("Activ.drawing", "GatPoly.drawing", "Cont.drawing", "pSD.drawing", "nSD.block", "SalBlock.drawing"):
-        guarded += drawn(name, near_free)
-    guarded += fill_layers.get("Activ", pya.Region())
-    keepout = (grown(guarded, rule("GFil_d"))
+        devices += drawn(name, near_free)
+    devices += fill_layers.get("Activ", pya.Region())
+    keepout = (grown(devices, rule("GFil_d"))
                + edge_band(drawn("NWell.drawing", near_free) + drawn("nBuLay.drawing", near_free), rule("GFil_e"))
                + grown(trans, rule("GFil_f"))
                + drawn("GatPoly.nofill")
@@ -230,6 +301,8 @@ for level in range(1, 6):
     metal = drawn(f"{name}.drawing")
     goal = rule("M1_j" if level == 1 else "Mn_j") + 0.05
     keepout = (grown(metal, rule("MFil_c"))
+               + near_guarded([f"Metal{number}" for number in (level - 1, level, level + 1)]
+                              + (["TopMetal1"] if level == 5 else []))
                + grown(trans, rule("MFil_d"))
                + drawn(f"{name}.nofill") + drawn(f"{name}.slit") + no_metal_fill
                + grown(memories, rule("MFil_c")))
@@ -247,6 +320,7 @@ for level in range(1, 6):
 if "TopMetal1" in chosen:
     strap = drawn("TopMetal1.drawing")
     keepout = (grown(strap, rule("TM1Fil_c"))
+               + near_guarded(["Metal5", "TopMetal1"])
                + grown(trans, rule("TM1Fil_d"))
                + drawn("TopMetal1.nofill") + drawn("TopMetal1.slit") + no_metal_fill
                + grown(memories, rule("TM1Fil_c")))

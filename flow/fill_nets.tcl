@@ -1,0 +1,60 @@
+# Nets that the fill keeps clear of
+
+# Fill adds capacitance to the wires beside, above and below it. List every
+# net with a pin within FILL_SLEW_MARGIN of the design's transition limit at
+# the slow corner, so that the fill stage keeps its shapes away from them.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TIMING_DB)
+read_spef -corner slow [file join $::env(EXTRACT_DIR) slow.spef]
+
+# Catch the design's transition limit as the constraints set it
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {value args} {
+  if {$args eq [list [current_design]]} {
+    set ::design_transition $value
+  }
+  sdc_set_max_transition $value {*}$args
+}
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+if {![info exists ::design_transition]} {
+  puts "fill_nets: FAIL $::env(TIMING_SDC) sets no transition limit on the design"
+  exit 1
+}
+
+# Tighten the limit by the margin and list the pins over it
+set margin $::env(FILL_SLEW_MARGIN)
+set tightened [expr {(1.0 - $margin) * $::design_transition}]
+sdc_set_max_transition $tightened [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set report [sta::redirect_string_end]
+
+set nets [dict create]
+set pins 0
+foreach line [split $report "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  set name [lindex $line 0]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    puts "fill_nets: FAIL no pin or port $name"
+    exit 1
+  }
+  incr pins
+  foreach net [get_nets -quiet -of_objects $pin] {
+    dict set nets [get_full_name $net] 1
+  }
+}
+
+set handle [open $::env(FILL_NETS) w]
+foreach net [lsort [dict keys $nets]] {
+  puts $handle $net
+}
+close $handle
+puts [format "fill_nets: %d pins over %.3f ns (limit %.3f ns less %.0f%%) on %d nets, written to %s" \
+  $pins $tightened $::design_transition [expr {100 * $margin}] [dict size $nets] $::env(FILL_NETS)]
