@@ -433,6 +433,11 @@ Layers
 
 Signals route on Metal2 to Metal5, with Metal1 used for cell pins and followpins. TopMetal1 carries only the grid, and TopMetal2 is left to the chip. The LEF abstract shows the notch free of obstructions.
 
+Fill
+~~~~
+
+Density fill is added to each revision's GDS after its final routing, to the kit's global minimums over the block's own area (35% on Activ and Metal1 to Metal5, 25% on TopMetal1), with the L drawn as the block boundary. Device-layer fill goes only between cells, and no fill goes over the SRAMs, into the notch or on TopMetal2. Metal fill keeps 2 um from the wires of nets within 15% of their transition limit, and its effect on timing is bounded by extracting it as grounded wires. The integration notes give the figures.
+
 Pin sides
 ~~~~~~~~~
 

@@ -170,6 +170,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (router), 0 (kit deck, main rules)
      - 1.154 mm2, 51.4%, 404 cells added or resized
 
+   * - `16 fill on the release 1.0 layouts <16-fill.rst>`__, base
+     - fill, kit deck (main and density), timing with grounded fill
+     - +0.079 with grounded fill
+     - 0
+     - +0.221 slow, +0.071 fast, with grounded fill
+     -
+     - 0 (main rules); 6 density windows at the notch and TM2.c
+     - Activ 35.4%, Metal1 to Metal5 40.1 to 48.0%
+
+   * - `16 fill on the release 1.0 layouts <16-fill.rst>`__, ECO
+     - fill, timing with grounded fill
+     - +0.203 with grounded fill
+     - 0
+     - +0.190 slow, +0.050 fast, with grounded fill
+     -
+     -
+     - 11 slew misses without the net keep-out, 0 with it
+
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12 and 15.
 
 RTL freeze is declared at commit ``acc903f`` (run 12), and release 1.0 at commit ``06eb1b4`` (run 15). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 15 for both revisions, which the sign-off command's record check compares later runs against.
