@@ -312,10 +312,13 @@ include eco/eco.mk
 FINAL_GDS = $(STAGE_DIR)/6_final.gds
 FINAL_NETLIST = $(STAGE_DIR)/6_final.v
 
-.PHONY: signoff signoff-command check-final-layout hold-buffers clock-report
+.PHONY: signoff signoff-command check-final-layout eco-check-final-layout hold-buffers clock-report
 
 check-final-layout: $(FILLED_GDS)
 	klayout -zz -r scripts/check_final_layout.py -rd gds=$(FILLED_GDS)
+
+eco-check-final-layout: $(ECO_FILLED_GDS)
+	klayout -zz -r scripts/check_final_layout.py -rd gds=$(ECO_FILLED_GDS)
 
 hold-buffers: $(FINAL_DB)
 	CHECK_DB=$(abspath $(FINAL_DB)) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
@@ -348,7 +351,7 @@ signoff-eco-command: $(ECO_FINAL_DB) $(ECO_FILLED_GDS)
 signoff: $(FINAL_DB)
 	@status=0; \
 	for check in signoff-command check-final-floorplan check-final-layout fill-timing hold-buffers clock-report \
-		scan-shift xcheck eco signoff-eco-command eco-fill-timing scan-shift-eco; do \
+		scan-shift xcheck eco signoff-eco-command eco-check-final-layout eco-fill-timing scan-shift-eco; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
