@@ -1,7 +1,7 @@
 Cutter-WDU verification
 =======================
 
-The top-level testbench drives ``cutter_wdu`` through its ports alone and checks every record on the hit stream against its own scoreboard. It was written from the interface specification and the top's port list, without the RTL below the top. The design stands once as ``dut`` with its default parameters, and the bench uses no DPI, writes no file and never looks inside the design.
+The top-level testbench drives ``cutter_wdu`` through its ports alone and checks every record on the hit stream against its own scoreboard. It was written from the interface specification and the top's port list, without the RTL below the top. The parts added later for survivors of the mutant check were placed with the RTL at hand, but they check only what the specification states. The design stands once as ``dut`` with its default parameters, and the bench uses no DPI, writes no file and never looks inside the design.
 
 Testbench
 ---------
@@ -84,7 +84,7 @@ Runs
    * - ``+test=workload``
      - ``trig_in`` every 260 words on all four channels with one photoelectron each, ``hit_ready`` held high. Prints ``FIGURE window_cycles N``, the mean ``clk_core`` cycles between completed windows at the hit stream over at least 16 windows while windows stay queued, and checks it against ``32 * ceil(256 / L)`` (``L`` from ``ID``) and ``8192 / L + 18``. Its activity serves for power.
    * - ``+test=reset_core +seed=1``
-     - Random register contents and traffic, then ``rst_core_n`` low for 4 cycles in mid-traffic with store accesses running, ``trig_in`` edges and a store read in the first cycles after the release. The assertion is swept over 48 ``clk_core`` cycles of a store write and of a store read. A long core reset checks SLVERR for every core resource and OKAY for the others. All 256 store words and every channel register are read back.
+     - Random register contents and traffic, then ``rst_core_n`` low for 4 cycles in mid-traffic with store accesses running, ``trig_in`` edges and a store read in the first cycles after the release. The assertion is swept over 48 ``clk_core`` cycles of a store write and of a store read. A long core reset checks SLVERR for every core resource and OKAY for the others. Six short core resets each carry a ``TIME_LOW`` read, issued one ``clk_cfg`` cycle later each time so that the reads land from the last cycles of the reset to the first words after it. Every read that answers OKAY is followed by a ``TIME_HIGH`` read, and the 48-bit time that the two give must lie within the words counted from the end of the reset. All 256 store words and every channel register are read back.
    * - ``+test=reset_cfg +seed=2``
      - The same with ``rst_cfg_n`` low for 4 ``clk_cfg`` cycles: transactions dropped, readies low, registers back to their defaults, channels disabled, store contents kept.
    * - ``+test=reset_both +seed=3``
@@ -92,7 +92,7 @@ Runs
    * - ``+test=backpressure``
      - Twelve windows of 24 and 5 photoelectrons with ``hit_ready`` low until the FIFO stops filling, then triggers that find the queue and rings full, then random ``hit_ready`` and a drain. No record may be lost or repeated, and ``CH_LOST`` must match.
    * - ``+test=rings``
-     - ``trig_in`` 3 words after an enable with settle 0 (shortened, first word within the enable range), a trigger 120 words after a window, both ranges of a channel locked with triggers arriving, a trigger whose remaining words reach another locked window (must be lost), and ``trig_in`` every other word across the end of a stall. Channel 3 is then enabled with settle 0 and gets ``trig_in`` 3 words later and a self-trigger 4 words after that, so both windows start at the enable and complete in the same word, and the ``trig_in`` window must come out first. Then channels 3, 2 and 1 in turn lock two windows and stay idle while ``trig_in`` every 100 words keeps the other three channels' windows queued, for about 11, 19 and 27 filter passes. No window of the idle channel may come out a second time.
+     - ``trig_in`` 3 words after an enable with settle 0 (shortened, first word within the enable range), a trigger 120 words after a window, both ranges of a channel locked with triggers arriving, a trigger whose remaining words reach another locked window (must be lost), and ``trig_in`` every other word across the end of a stall. Channel 3 is then enabled with settle 0 and gets ``trig_in`` 3 words later and a self-trigger 4 words after that, so both windows start at the enable and complete in the same word, and the ``trig_in`` window must come out first. Then channels 3, 2 and 1 in turn lock two windows and stay idle while ``trig_in`` every 100 words keeps the other three channels' windows queued, for about 11, 19 and 27 filter passes. No window of the idle channel may come out a second time. Last, in two halves with the core reset released at each ``clk_cfg`` phase, a window of channel 0 placed at a searched distance after a window of channel 3 finds the smallest lead of its last word over the older header with which it still follows that header by exactly one filter pass. Channel 3 is then disabled on the word after its window's last word (the offset is searched from the ports as well) and enabled again, so that its next window fills the following 128 ring words and completes with about that lead. The newer window must follow by exactly one pass when its lead is no smaller than the reference's, and must wait when it is smaller. This is done once with the two windows alone and once behind a third window of channel 3 that opens 60 words before the older one.
    * - ``+test=unfolder``
      - Peaks at samples 0 and 255, exactly 24 photoelectrons, 30 photoelectrons (limit flag), pile-up 2 samples apart, and a saturated subtraction with ``S = 7``. Then three near-tie windows, each with one photoelectron whose deconvolved peak in segment 29 (samples 232 to 239) is a multiple of 4 and a second one in segment 30 or 31 that peaks 1, 2 or 0 codes higher (900 against 901 in segment 30, 902 in segment 31 and 900 in segment 30). The bench finds the pulse amplitudes with its own deconvolution. Only the argmax of the last group of four segments decides which photoelectron is found first, and the first record must come from the higher peak, or from segment 29 on the tie. Then four single-tap windows on channels 2 and 3 (``h[0] = 4096`` with ``S = 12``, ``h[0] = -1`` with ``S = 0``, ``h[13] = 32`` with ``S = 5`` and ``h[30] = -16384`` with ``S = 14``), each of which must read out all 20 of its sample offsets.
    * - ``+test=registers +seed=4``
@@ -109,7 +109,7 @@ Every run checks every record against the scoreboard. The AXI readies ``axi_brea
 Results
 -------
 
-All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's CPU time alone, without the build, measured on the netlist that the sign-off mutant check simulates, with no mutant switched on and other jobs running on the machine. The sign-off bench check reports 4.2 s for all runs together, against the budget of 40 s.
+All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's CPU time alone, without the build, measured on the netlist that the sign-off mutant check simulates, with no mutant switched on, in the mutant check's own run of the bench. The sign-off bench check reports 4.3 s for all runs together, against the budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -123,61 +123,61 @@ All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_
      - pass
      - 24
      - 48
-     - 0.33 s
+     - 0.26 s
    * - ``test=reset_core,seed=1``
      - pass
-     - 34
-     - 58
-     - 0.69 s
+     - 31
+     - 54
+     - 0.35 s
    * - ``test=reset_cfg,seed=2``
      - pass
      - 44
      - 85
-     - 1.10 s
+     - 0.59 s
    * - ``test=reset_both,seed=3``
      - pass
      - 28
      - 50
-     - 0.96 s
+     - 0.60 s
    * - ``test=backpressure``
      - pass
      - 17
      - 291
-     - 0.32 s
+     - 0.18 s
    * - ``test=rings``
      - pass
-     - 84
-     - 113
-     - 1.24 s
+     - 164
+     - 281
+     - 1.25 s
    * - ``test=unfolder``
      - pass
      - 20
      - 159
-     - 0.25 s
+     - 0.24 s
    * - ``test=registers,seed=4``
      - pass
      - 16
      - 32
-     - 0.44 s
+     - 0.21 s
    * - ``test=baseline``
      - pass
      - 8
      - 15
-     - 0.23 s
+     - 0.12 s
    * - ``test=sync``
      - pass
      - 9
      - 18
-     - 0.17 s
+     - 0.10 s
    * - ``test=disable``
      - pass
      - 5
      - 10
-     - 0.13 s
+     - 0.10 s
 
-The workload measures 1024.0 cycles per window over 18 windows at ``L = 8`` (every interval exactly 1024), against 1024 from the specification and the limit of 1042, and prints ``FIGURE window_cycles 1024``. In the backpressure run the FIFO level stops at 254 with ``hit_ready`` low. In the core reset sweep 9 of 48 store writes and 12 of 48 store reads answer SLVERR, and no store word changes other than as its responses say.
+The workload measures 1024.0 cycles per window over 18 windows at ``L = 8`` (every interval exactly 1024), against 1024 from the specification and the limit of 1042, and prints ``FIGURE window_cycles 1024``. In the backpressure run the FIFO level stops at 254 with ``hit_ready`` low. In the core reset sweep 9 of 48 store writes and 12 of 48 store reads answer SLVERR, and no store word changes other than as its responses say. Of the six ``TIME_LOW`` reads across a core reset release, the first two land inside the reset and answer SLVERR, and the other four read the times -4, -2, 0 and 2, so two of them are taken before the first word and need ``TIME_HIGH`` at ``FFFF``. In the pass-end part of the rings run the reference window follows the older header by exactly 1024 cycles down to a lead of 36 words, in both halves. With the release at the ``clk_cfg`` edge the newer window of channel 3 completes with a lead of 37 or 35 words, and with the release one cycle later with 36 or 34, both with and without the third window, and its header follows after 1024 cycles for 37 and 36 and after 1034 cycles for 35 and 34.
 
-The checks were seen to fail on bad input. A vector file with one sample changed by 1 fails the reference check, and early versions of the stimulus, which let a ring stall or moved the pedestal while a channel settled, failed the record comparison and the header matching. A copy of the bench that expects channels of one completion word in descending order fails the queue order check in the workload and unfolder runs (``channel 1 window completed at word 2865 follows channel 0 window completed at word 2865``). A copy whose reference flips bit 4 of every odd sample fails the record comparison in the workload run. The mutants listed below as caught by the added parts fail those parts and no other run.
+The checks were seen to fail on bad input. A vector file with one sample changed by 1 fails the reference check, and early versions of the stimulus, which let a ring stall or moved the pedestal while a channel settled, failed the record comparison and the header matching. A copy of the bench that expects channels of one completion word in descending order fails the queue order check in the workload and unfolder runs (``channel 1 window completed at word 2865 follows channel 0 window completed at word 2865``). A copy whose reference flips bit 4 of every odd sample fails the record comparison in the workload run. The mutants listed below as caught by the added parts fail those parts and no other run. The ``TIME_LOW`` reads after a core reset were seen to fail on the ``register_file.sv:272`` mutant, and the pass-end part of the rings run on the ``trigger_control.sv:166`` mutant, both in a copy of the bench built against the sign-off netlist with the mutant chosen by ``+signoff_mutant``, before they were kept.
 
 Mutants
 -------
@@ -203,10 +203,20 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 18 of 20
      - 238 s
    * - default
-     - as it stands
+     - before the ``TIME_LOW`` and pass-end parts
      - 26 of 30
      - 18 of 20
      - 252 s
+   * - default
+     - with the ``TIME_LOW`` part only
+     - 27 of 30
+     - 18 of 20
+     - 252 s (3 threads)
+   * - default
+     - as it stands
+     - 27 of 30
+     - 19 of 20
+     - 194 s
    * - seed 2
      - before the sync and channel 3 parts, on the earlier RTL
      - 22 of 30
@@ -218,12 +228,12 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 20 of 20
      - 216 s
    * - seed 2
-     - as it stands
+     - before the ``TIME_LOW`` and pass-end parts
      - 22 of 30
      - 20 of 20
      - 258 s
 
-The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
+The last default row comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut3`` on this bench, which took 263 s for its two checks, 194 s of them in the mutant check. The wall times of the two rows added with the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
 
 These survivors of the default draw are now caught:
 
@@ -238,22 +248,28 @@ These survivors of the default draw are now caught:
      - The time-out part of the baseline run. The timer never reaches 64, so channel 1 never re-acquires.
    * - ``peak_select.sv:29``, bit 1 of segment 29 stuck at 1 where group 7 compares segment 30 with it
      - The first near-tie window of the unfolder run. Segment 29's peak of 900 is taken as 902 against the 901 of segment 30, and the first record comes from sample 234 with amplitude 900 instead of sample 242 with 901.
+   * - ``register_file.sv:272``, ``reg_request && !reg_write && global_space`` stuck at 0, so a ``TIME_LOW`` read never copies the high time bits
+     - The ``TIME_LOW`` part of the core reset run. After a core reset the time base starts 5 words below 0, so that it reads 0 at the first word, and a ``TIME_LOW`` read in those cycles returns ``FFFFFFFC`` or ``FFFFFFFE``. ``TIME_HIGH`` must then read ``FFFF``, and with the mutant it stays at 0 (``TIME_HIGH and TIME_LOW read 0000_fffffffc, the bench counts -22 to 10 words from the reset's end``). The earlier reason for this survivor assumed that the high bits stay 0 until the count passes 2^32 words, which missed these cycles.
+   * - ``trigger_control.sv:166``, ``pending[c][older_slot[c]]`` stuck at 1 in the head search over windows that complete in the current cycle, in the copy for channel 3 and its first window slot
+     - The pass-end part of the rings run, behind a third window and in the half with the core reset released one ``clk_core`` cycle after a ``clk_cfg`` edge. The newer window of channel 3 completes 36 words before the older header, with the smallest lead with which the reference window of channel 0 still follows by one pass. The mutant finds it as the queue head one cycle late, so the filter misses it at the end of the pass and starts it after 10 idle cycles (``a newer window of channel 3 completed 36 words before the older header, no later than the reference window, but started after an idle filter (interval 1034 cycles)``).
+
+The mutant in the head search shows at the ports only under a narrow set of conditions, which is why the earlier reason for it (at line 159) held that no port could show it. It acts only when the queue holds nothing else and the newer window of channel 3 completes in the first slot while the older window, in the second slot, does not complete in the same cycle. A channel's first window takes the first slot, so the newer window lands there only when a third window still held it as the older one was accepted and has been released since. The first word of a channel's windows never moves back from one trigger to the next, so the newer window completes after the older one, which then stays locked until the filter has read it, at least one pass after it completed. The newer window must fit into the 128 ring words after the older one before the ring stalls, so it can complete late only if the channel stops writing on the very word after the older window's last word and starts again about 130 words before that pass ends, some 900 words later. Its completion must then fall on the one cycle that decides whether the filter takes it at the end of the pass. That cycle is reached with only one of the two ``clk_cfg`` phases of the core reset release, because an enable moves the window in steps of two words.
+
+This was first worked out on a local copy of the RTL that carries the change for every channel and slot behind a plusarg, with channel 0 and no third window. The enable was swept word by word over 91 positions with the release at the ``clk_cfg`` edge and over 19 positions with the release one cycle later. No port differs in the first sweep. In the second, the two positions that complete the window one cycle before the pass ends give a header interval of 1034 cycles instead of 1024. The pass-end part without the third window caught that copy, but not the sign-off mutant, which is in the copy for channel 3 and the first slot alone, so the part was moved to channel 3 and given the third window.
 
 Of the second draw, the sync part catches bit 0 of the ``since_sync`` increment stuck at 1 in ``trigger_control.sv:206``, which made a sync 25 words before the trigger look older than the run.
 
-Mutants that no short test reaches
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Survivors
+~~~~~~~~~
 
-Each of the following was examined on the RTL and, where it says so, simulated with the mutant on. No port of the design differed in any of the eleven runs for the first four.
+Each survivor of the default draw below was checked on the RTL as it stands and simulated with the mutant switched on. For the simulations, a copy of the bench was built against the netlist that the sign-off check writes for its mutants (``mutated.v``, one mutant chosen with ``+signoff_mutant=N``), with one addition that is not part of the bench: in every ``clk_core`` cycle it folds every output port, valid or not, into a 64-bit hash and prints the hash every 2048 cycles and at the end. Two simulations agree at the ports when every printed hash is the same.
 
-- ``register_file.sv:272``, the ``TIME_LOW`` read never copies the high time bits. ``TIME_HIGH`` reads 0 either way until the time base passes 2^32 words, which takes 30 s of simulated time at 7 ns.
-- ``hit_fifo.sv:81``, the prefetch landing flag without reset. The flag is cleared by the first clock edge inside the core reset anyway, because its input comes from a flop that the reset clears. Its only effect is a write to prefetch place 0 during the reset, and the first record after the reset overwrites that place before it can reach the hit stream.
-- ``deconv_filter.sv:446``, bit 2 of the hold counter inverted in its decrement. The counter is always loaded with 8 (``L`` for a full block and for the last one), and from 8 the mutated sequence 8, 11, 14, 9, 12, 7, 2, 5, 0 also reaches 0 after exactly 8 steps. Only the zero state is used.
-- ``deconv_filter.sv:317``, bit 4 of the odd sample register inverted at its output. The register holds its value through the same inverted output, so the bit flips once more in the hold cycle. The filter reads every odd sample exactly one hold cycle after the fetch, so the two inversions cancel.
-- ``register_file.sv:265``, the read data register loaded from the store in every idle cycle. The only port effect is the data of a store read that a core reset cuts off with SLVERR, which then carries an earlier store word instead of 0. The interface specification gives read data only for DECERR, so the bench does not check the data of a SLVERR read.
-- ``trigger_control.sv:159``, the older-slot condition stuck at 1 in the head search. With the queue empty, a channel's newer window that completes while its older one is in the filter is found one cycle later. It then waits for the filter in any case, so only a completion in the exact cycle that the filter finishes would move its start, and order and records are unchanged. The specification gives no latency that a port-level check could hold this to.
+- ``hit_fifo.sv:81``, the read landing flag ``read_landed`` without reset. Its only input is ``read_access``, which the core reset clears at once, so the first ``clk_core`` edge inside a core reset clears the flag too. This holds in ``test_mode`` as well, where the reset comes straight from the port, because a core reset lasts at least 4 cycles. In the one cycle before that edge the flag can still be 1. It then writes ``read_data`` into prefetch place 0, because the reset holds the tail at 0, while the count, the tail and the read pointer that it also feeds are held by the reset. After the reset the first record that lands is written into place 0 at the same edge that raises the prefetch count from 0, so the stale word is never presented to the hit stream. From the first edge inside the reset on, the mutant differs from the RTL only in that one unread word. Simulated: all eleven runs started from all ones, as the mutant check starts them, and the workload and both core reset runs started from random states with two seeds (``+verilator+rand+reset+2``, seeds 2 and 3), agree at the ports with and without the mutant.
+- ``deconv_filter.sv:446``, bit 2 of ``hold_count`` inverted where it enters the decrement, which becomes ``(hold_count ^ 4) - 1``. The count is cleared by the reset, is loaded with 8 only (``L`` for a full block, and 256 - 31 * 8 = 8 for the last one), and is read only as ``hold_count != 0`` in ``hold_advance``. From 8 the mutated count runs 8, 11, 14, 9, 12, 7, 2, 5, 0. It is non-zero for exactly the same 8 advances as the RTL's 8, 7 and so on down to 0, and it then stays at 0 because no advance happens at 0. A load in mid-count restarts both at 8. The zero test therefore gives the same sequence for every input, and no port can differ. Simulated: all eleven runs agree at the ports with and without the mutant, and so does the core reset run from a random start (seed 2).
+- ``deconv_filter.sv:317``, bit 4 of ``fetched_high`` inverted at the flop output. The flop holds its value through a multiplexer that reads this same output, so the stored bit flips at every lane clock edge without a fetch, and the reader sees it inverted once more. The odd sample is therefore right in the cycle after the first hold edge and wrong one cycle later. Within a window pass a ring word arrives in every other cycle, across block and window boundaries alike, because a block has an even length of 32 cycles, and every odd sample that enters a sum is read exactly one hold edge after its load. The register is read later only before the first word of a window that starts from an idle filter, where the block load at block cycle 5 overwrites the samples, and after the last word of a pass, where no sum that reaches the hold chain takes them. Simulated: all eleven runs agree at the ports with and without the mutant, and so does the core reset run from a random start (seed 2). A local copy of the RTL that replaces every odd sample read away from its first hold edge by a random 13-bit value (7 to 124 such reads per run) passes all eleven runs, so none of those reads reaches a record.
+- ``register_file.sv:265``, ``store_finish`` stuck at 1 as the condition that loads ``reg_rdata`` from the store, so the read data register follows ``store_rdata`` in every cycle without a request. The AXI slave copies ``reg_rdata`` only in the cycle after it was loaded for a request or for a finished store access, so every OKAY and DECERR read, and every SLVERR read answered at once during a core reset, is unchanged. This mutant does change a port, in one case: a store read that a core reset cuts off answers SLVERR with the last store word read over AXI instead of 0. The interface specification gives the read data of DECERR (0) but not of SLVERR, so the bench does not check it. A local copy of the bench that also requires 0 with every store read answered SLVERR fails the core reset run with the mutant on (``store read of word 29 answers SLVERR with data 47b350fb``) and passes without it. If the specification is to state that a read answered with SLVERR returns 0, as the RTL does, that check should be added to the bench.
 
-The second draw leaves these survivors:
+The second draw leaves these survivors. It was not run again with the parts added for the default draw.
 
 - ``trigger_control.sv:270``, the channel 3 older-slot register stuck at 1 whenever no trigger is accepted. It should reverse two channel 3 windows that complete in the same word, but the channel 3 part of the rings run passes with it on. The cause is not found yet.
 - ``adc_input.sv:30``, the ``trig_in`` delay line without reset. It changes only a ``trig_in`` edge in the first words after a core reset, which the bench treats as uncertain. A run that holds ``trig_in`` through a core reset release is still to be written.
@@ -268,7 +284,7 @@ With 22 of 30 the second draw is below the bar of 26.
 Not checked
 -----------
 
-The bench does not exercise scan shift or ``test_mode``, the 48-bit time base beyond 32 bits, the wrap of the 22-bit header time, or unaligned AXI addresses. The exact word on which an enable, a disable or a reset release acts is checked only within the ranges above.
+The bench does not exercise scan shift or ``test_mode``, the 48-bit time base beyond 32 bits (``TIME_HIGH`` is seen at 0 and, in the cycles before the first word after a core reset, at ``FFFF``), the wrap of the 22-bit header time, or unaligned AXI addresses. The read data of a read that answers SLVERR is not checked, because the specification does not give it. The exact word on which an enable, a disable or a reset release acts is checked only within the ranges above.
 
 Segment maxima that differ in their lowest bits are placed on purpose only in the last argmax group, with segment 29 against segments 30 and 31. A fault in the low bits of the other groups' comparators, or of the second stage that compares the eight group winners, is caught only if some window happens to hold maxima that close.
 

@@ -311,6 +311,7 @@
     bit limit;
     bit clipped;
     bit saturated;
+    longint header_cycle;
     longint done_cycle;
   } window_log_t;
 
@@ -329,6 +330,7 @@
   int window_position = 0;
   bit [31:0] open_header = '0;
   bit open_time_exact = 1'b0;
+  longint open_header_cycle = 0;
 
   // Queue order of the last window closed, as completion word, channel and trigger word
   bit order_known = 1'b0;
@@ -427,6 +429,7 @@
       entry.clipped |= record[1];
       entry.saturated |= record[0];
     end
+    entry.header_cycle = open_header_cycle;
     entry.done_cycle = cycle_count;
     window_log.push_back(entry);
     windows_done++;
@@ -466,6 +469,7 @@
     epoch = int'(header[24:22]);
     stamp = int'({{10{header[21]}}, header[21:0]});
     open_header = header;
+    open_header_cycle = cycle_count;
     candidates = 0;
     window_position = 0;
     headers_since_reset[channel]++;

@@ -444,6 +444,58 @@
     release_resets(1'b1, 1'b0);
   endtask
 
+  // TIME_LOW reads timed to land from the last cycles of a core reset to the first words after it. The time base
+  // is one 48-bit count that reaches 0 at the first word, so TIME_HIGH must extend each TIME_LOW value, also
+  // while that count is still below 0.
+  task automatic time_after_core_reset();
+    logic [31:0] low;
+    logic [31:0] high;
+    int response;
+    longint issued;
+    longint answered;
+    longint release_word;
+    longint value;
+    int answers;
+    int before_zero;
+    $display("TIME_LOW reads across the release of a core reset");
+    answers = 0;
+    before_zero = 0;
+    for (int lead = 0; lead < 6; lead++) begin
+      @(posedge clk_cfg);
+      fork
+        begin
+          repeat (2) @(posedge clk_cfg);
+          assert_resets(1'b1, 1'b0);
+          repeat (4) @(posedge clk_core);
+          release_word = word_now + 2;
+          release_resets(1'b1, 1'b0);
+        end
+        begin
+          repeat (lead) @(posedge clk_cfg);
+          issued = word_now;
+          axi_read_now(TIME_LOW, low, response);
+          answered = word_now;
+        end
+      join
+      if (response == SLVERR)
+        continue;
+      check(response == OKAY, $sformatf("TIME_LOW read after a core reset answers %0d", response));
+      read_register(TIME_HIGH, high, response);
+      check(response == OKAY, $sformatf("TIME_HIGH read after a core reset answers %0d", response));
+      value = longint'($signed({high[15:0], low}));
+      $display("  read issued %0d words before the release reads time %0d", release_word - issued, value);
+      answers++;
+      if (value < 0)
+        before_zero++;
+      check(value >= issued - release_word - 16 && value <= answered - release_word + 4,
+            $sformatf("TIME_HIGH and TIME_LOW read %04h_%08h, the bench counts %0d to %0d words from the reset's end",
+                      high[15:0], low, issued - release_word - 16, answered - release_word + 4));
+      repeat (16) @(posedge clk_core);
+    end
+    $display("  %0d TIME_LOW reads answered, %0d of them before the first word", answers, before_zero);
+    check(answers > 0, "no TIME_LOW read answered after a core reset");
+  endtask
+
   task automatic reset_campaign(int kind);
     string name;
     int response;
@@ -509,8 +561,10 @@
     $display("sweeping the %s reset over store accesses", name);
     sweep_store_access(kind, 1'b1);
     sweep_store_access(kind, 1'b0);
-    if (kind == RESET_CORE)
+    if (kind == RESET_CORE) begin
       check_core_reset_access();
+      time_after_core_reset();
+    end
     read_back_store();
     if (kind == RESET_CORE)
       read_back_registers();
@@ -619,7 +673,7 @@
     int queued_windows;
     int flood;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 400000;
     start_bench();
     standard_channels(0);
     for (int c = 1; c < CHANNELS; c++)
@@ -748,7 +802,197 @@
       check(queued_windows >= flood / 10 - 1, $sformatf("only %0d windows followed the channel %0d windows",
                                                         queued_windows, idle));
     end
+    pass_end_windows();
     check_counters();
+  endtask
+
+  // Windows that complete as the filter ends a pass
+
+  localparam int PAIR_CHANNEL = 3;
+  localparam int REFERENCE_CHANNEL = 0;
+
+  // A reference window completes distance words after a window of the pair channel, with the filter idle before.
+  // The lead is the older header's word minus the newer window's last word.
+  task automatic pass_end_reference(int distance, output longint interval, output longint lead);
+    longint trigger_word;
+    int older;
+    int newer;
+    @(posedge clk_cfg);
+    trigger_word = word_now + 150;
+    add_pulse(PAIR_CHANNEL, trigger_word, 0, 800);
+    add_pulse(REFERENCE_CHANNEL, trigger_word + distance, 0, 800);
+    wait_until_word(trigger_word + distance + 200);
+    drain();
+    older = find_window(PAIR_CHANNEL, trigger_word);
+    newer = find_window(REFERENCE_CHANNEL, trigger_word + distance);
+    interval = -1;
+    lead = 0;
+    check(older >= 0 && newer >= 0, $sformatf("reference windows %0d words apart did not both come out", distance));
+    if (older < 0 || newer < 0)
+      return;
+    interval = window_log[newer].header_cycle - window_log[older].header_cycle;
+    lead = window_log[older].header_cycle - (window_log[newer].first_word + WINDOW_WORDS - 1);
+  endtask
+
+  // Two windows of the pair channel. The older one ends offset words after a disable is issued, and the newer
+  // one starts at the enable issued gap words after the disable. The newer one fits into the ring only when no
+  // word is written between them, and then completes while the older one is still locked. With leading set,
+  // a third window opens 60 words before the older one and is released before the newer one arrives.
+  task automatic pass_end_pair(int offset, int gap, bit leading, output int older, output int newer,
+                               output longint interval, output longint lead);
+    longint issue;
+    longint trigger_word;
+    longint newer_trigger;
+    @(posedge clk_cfg);
+    issue = word_now + 200;
+    trigger_word = issue + offset - (WINDOW_WORDS - 1 - 32);
+    if (leading)
+      add_pulse(PAIR_CHANNEL, trigger_word - 60, 0, 800);
+    add_pulse(PAIR_CHANNEL, trigger_word, 0, 800);
+    wait_until_word(issue);
+    write_register(channel_address(PAIR_CHANNEL, CH_CONTROL), 32'h0);
+    wait_until_word(issue + gap);
+    write_register(channel_address(PAIR_CHANNEL, CH_CONTROL), CONTROL_ENABLE | SELF_TRIGGER);
+    newer_trigger = word_now + 8;
+    add_pulse(PAIR_CHANNEL, newer_trigger, 0, 800);
+    wait_until_word(newer_trigger + 300);
+    drain();
+    older = find_window(PAIR_CHANNEL, trigger_word);
+    newer = find_window(PAIR_CHANNEL, newer_trigger);
+    interval = -1;
+    lead = 0;
+    if (older >= 0 && newer >= 0) begin
+      interval = window_log[newer].header_cycle - window_log[older].header_cycle;
+      lead = window_log[older].header_cycle - (window_log[newer].first_word + WINDOW_WORDS - 1);
+    end
+  endtask
+
+  // Newer windows of the pair channel around the reference's smallest lead, which must follow the older header
+  // by one pass exactly when their lead is no smaller
+  task automatic pass_end_newer(int offset, int gap, bit leading, longint reference_lead, longint pass,
+                                inout int exact);
+    int older;
+    int newer;
+    longint interval;
+    longint lead;
+    for (int step = -1; step <= 1; step++) begin
+      pass_end_pair(offset, gap + step, leading, older, newer, interval, lead);
+      check(older >= 0 && newer >= 0, "a newer window of the pair channel was lost at the end of the filter pass");
+      if (older < 0 || newer < 0)
+        continue;
+      $display("  newer window%s completing %0d words before the older header: interval %0d cycles",
+               leading ? " behind a third one" : "", lead, interval);
+      if (lead >= reference_lead)
+        check(interval == pass, $sformatf("a newer window of channel %0d completed %0d words before the older header, no later than the reference window, but started after an idle filter (interval %0d cycles)",
+                                          PAIR_CHANNEL, lead, interval));
+      else
+        check(interval > pass, $sformatf("a newer window of channel %0d completed %0d words before the older header, later than the reference window, but started with no idle cycle",
+                                         PAIR_CHANNEL, lead));
+      if (lead == reference_lead)
+        exact++;
+    end
+  endtask
+
+  // The filter starts a queued window with no idle cycle, and a window joins the queue when its last word is
+  // written, whatever its channel. A reference window of another channel finds the smallest lead over the older
+  // window's header that still follows it by exactly one filter pass, and the newer window of the pair channel
+  // must behave the same.
+  task automatic pass_end_phase(output int exact);
+    int low;
+    int high;
+    int middle;
+    int older;
+    int newer;
+    int offset;
+    longint pass;
+    longint interval;
+    longint lead;
+    longint reference_lead;
+    longint probe_lead;
+    bit seen_queued;
+    bit seen_late;
+
+    pass = 32 * ((256 + filter_lanes - 1) / filter_lanes);
+    exact = 0;
+
+    // Reference window
+    low = 960;
+    high = 1088;
+    reference_lead = 0;
+    seen_queued = 1'b0;
+    seen_late = 1'b0;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      pass_end_reference(middle, interval, lead);
+      if (interval == pass) begin
+        low = middle;
+        reference_lead = lead;
+        seen_queued = 1'b1;
+      end else begin
+        high = middle;
+        seen_late = 1'b1;
+      end
+    end
+    $display("  reference: a window completing %0d words or more before the older header follows it by %0d cycles",
+             reference_lead, pass);
+    check(seen_queued && seen_late, "the reference windows never crossed the end of the filter pass");
+
+    // Largest offset at which the older window completes before the disable acts
+    low = 0;
+    high = 24;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      pass_end_pair(middle, 40, 1'b0, older, newer, interval, lead);
+      if (older >= 0)
+        low = middle;
+      else
+        high = middle;
+    end
+    offset = low;
+    pass_end_pair(offset, 40, 1'b0, older, newer, interval, probe_lead);
+    check(older >= 0 && newer >= 0, $sformatf("no disable offset lets both windows of channel %0d through (offset %0d)",
+                                              PAIR_CHANNEL, offset));
+    if (older < 0 || newer < 0)
+      return;
+    pass_end_newer(offset, 40 + int'(probe_lead - reference_lead), 1'b0, reference_lead, pass, exact);
+
+    // The same behind a third window, which leaves the older window in the queue's other order of slots
+    pass_end_pair(offset, 1000, 1'b1, older, newer, interval, probe_lead);
+    check(older >= 0 && newer >= 0, "the windows behind a third one did not both come out");
+    if (older < 0 || newer < 0)
+      return;
+    pass_end_newer(offset, 1000 + int'(probe_lead - reference_lead), 1'b1, reference_lead, pass, exact);
+  endtask
+
+  task automatic pass_end_windows();
+    int exact;
+    int total;
+    $display("rings: newer windows completing as the filter ends a pass");
+    for (int c = 0; c < CHANNELS; c++)
+      disable_channel(c);
+    total = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase > 0) begin
+        $display("rings: core reset released one clk_core cycle after a clk_cfg edge");
+        @(posedge clk_cfg);
+        @(posedge clk_core);
+        assert_resets(1'b1, 1'b0);
+        repeat (4) @(posedge clk_core);
+        release_resets(1'b1, 1'b0);
+        wait_words(40);
+      end
+      setup_channel(REFERENCE_CHANNEL, CONTROL_ENABLE | SELF_TRIGGER, trigger_value(300, 32),
+                    baseline_value(4, 16, 20), timing_value(0, 0), unfold_value(256, 4, 12));
+      setup_channel(PAIR_CHANNEL, CONTROL_ENABLE | SELF_TRIGGER, trigger_value(300, 32), baseline_value(4, 16, 20),
+                    timing_value(0, 0), unfold_value(256, 4, 12));
+      wait_words(40);
+      anchor_time();
+      pass_end_phase(exact);
+      total += exact;
+      disable_channel(REFERENCE_CHANNEL);
+      disable_channel(PAIR_CHANNEL);
+    end
+    check(total > 0, "no newer window completed with exactly the reference's smallest lead");
   endtask
 
   // Unfolder edge cases
