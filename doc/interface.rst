@@ -379,7 +379,7 @@ The contents survive both resets and are undefined after power-up.
 AXI transactions
 ----------------
 
-The slave serves one transaction at a time. It takes a write when both the address and the data channel are valid, and raises ``axi_awready`` and ``axi_wready`` together for one cycle. A write counts as waiting as soon as either of its channels is valid. When a write and a read are both waiting, the write is served first, so a read that arrives with or after a write to the same address returns the new value. ``axi_bresp`` and ``axi_rresp`` are OKAY (``2'b00``), SLVERR (``2'b10``) or DECERR (``2'b11``). A response is removed in the cycle after ``axi_bready`` or ``axi_rready`` is seen high with it, because these two inputs act on the response registers directly.
+The slave serves one transaction at a time. It takes a write when both the address and the data channel are valid, and raises ``axi_awready`` and ``axi_wready`` together for one cycle. A write counts as waiting as soon as either of its channels is valid. When a write and a read are both waiting, the write is served first, so a read that arrives with or after a write to the same address returns the new value. ``axi_bresp`` and ``axi_rresp`` are OKAY (``2'b00``), SLVERR (``2'b10``) or DECERR (``2'b11``). A read that answers SLVERR returns ``axi_rdata`` 0, as one that answers DECERR does. A response is removed in the cycle after ``axi_bready`` or ``axi_rready`` is seen high with it, because these two inputs act on the response registers directly.
 
 Scan
 ----

@@ -45,7 +45,7 @@ Some words are known only within a range, and the bench allows for that:
 
 Headers must also leave in the order that the Window queue section of the specification gives. The bench takes a window's completion word as its first word plus 127 and requires the sequence of completion word, channel and trigger word to rise from one window to the next. The check is skipped for a window counted from the uncertain origin after a core reset, and it starts again after each core reset.
 
-The coefficient store and the registers are shadowed from the write responses. ``CH_WINDOWS``, ``CH_LOST`` and ``RECORDS`` are compared with the bench's own counts after the core has drained.
+The coefficient store and the registers are shadowed from the write responses. ``CH_WINDOWS``, ``CH_LOST`` and ``RECORDS`` are compared with the bench's own counts after the core has drained. Every read that answers SLVERR or DECERR must return 0.
 
 Reference functions
 ~~~~~~~~~~~~~~~~~~~
@@ -109,7 +109,7 @@ Every run checks every record against the scoreboard. The AXI readies ``axi_brea
 Results
 -------
 
-All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's CPU time alone, without the build, measured on the netlist that the sign-off mutant check simulates, with no mutant switched on, in the mutant check's own run of the bench. The sign-off bench check reports 4.3 s for all runs together, against the budget of 40 s.
+All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's CPU time alone, without the build, measured on the netlist that the sign-off mutant check simulates, with no mutant switched on, in the mutant check's own run of the bench. The times were taken before the bench checked the read data of SLVERR answers. With that check, the sign-off bench check reports 4.2 s for all runs together, against the budget of 40 s, and ``signoff run signoff/cutter_wdu.toml --only lock,design,bench,coverage -j 4`` passes all four checks in 75 s.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_
 
 The workload measures 1024.0 cycles per window over 18 windows at ``L = 8`` (every interval exactly 1024), against 1024 from the specification and the limit of 1042, and prints ``FIGURE window_cycles 1024``. In the backpressure run the FIFO level stops at 254 with ``hit_ready`` low. In the core reset sweep 9 of 48 store writes and 12 of 48 store reads answer SLVERR, and no store word changes other than as its responses say. Of the six ``TIME_LOW`` reads across a core reset release, the first two land inside the reset and answer SLVERR, and the other four read the times -4, -2, 0 and 2, so two of them are taken before the first word and need ``TIME_HIGH`` at ``FFFF``. In the pass-end part of the rings run the reference window follows the older header by exactly 1024 cycles down to a lead of 36 words, in both halves. With the release at the ``clk_cfg`` edge the newer window of channel 3 completes with a lead of 37 or 35 words, and with the release one cycle later with 36 or 34, both with and without the third window, and its header follows after 1024 cycles for 37 and 36 and after 1034 cycles for 35 and 34.
 
-The checks were seen to fail on bad input. A vector file with one sample changed by 1 fails the reference check, and early versions of the stimulus, which let a ring stall or moved the pedestal while a channel settled, failed the record comparison and the header matching. A copy of the bench that expects channels of one completion word in descending order fails the queue order check in the workload and unfolder runs (``channel 1 window completed at word 2865 follows channel 0 window completed at word 2865``). A copy whose reference flips bit 4 of every odd sample fails the record comparison in the workload run. The mutants listed below as caught by the added parts fail those parts and no other run. The ``TIME_LOW`` reads after a core reset were seen to fail on the ``register_file.sv:272`` mutant, and the pass-end part of the rings run on the ``trigger_control.sv:166`` mutant, both in a copy of the bench built against the sign-off netlist with the mutant chosen by ``+signoff_mutant``, before they were kept.
+The checks were seen to fail on bad input. A vector file with one sample changed by 1 fails the reference check, and early versions of the stimulus, which let a ring stall or moved the pedestal while a channel settled, failed the record comparison and the header matching. A copy of the bench that expects channels of one completion word in descending order fails the queue order check in the workload and unfolder runs (``channel 1 window completed at word 2865 follows channel 0 window completed at word 2865``). A copy whose reference flips bit 4 of every odd sample fails the record comparison in the workload run. The mutants listed below as caught by the added parts fail those parts and no other run. The ``TIME_LOW`` reads after a core reset were seen to fail on the ``register_file.sv:272`` mutant, and the pass-end part of the rings run on the ``trigger_control.sv:166`` mutant, both in a copy of the bench built against the sign-off netlist with the mutant chosen by ``+signoff_mutant``, before they were kept. The check that a read answered with SLVERR or DECERR returns 0 was seen to fail on the ``register_file.sv:265`` mutant in the core reset run and in no other run, in the mutant check's own build of the bench. Its DECERR half fails the register run in a copy of the bench that sets bit 0 of the read data of every DECERR answer (``read of 018 answers DECERR with data 00000001``).
 
 Mutants
 -------
@@ -213,10 +213,15 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 18 of 20
      - 252 s (3 threads)
    * - default
-     - as it stands
+     - before the SLVERR read data check
      - 27 of 30
      - 19 of 20
      - 194 s
+   * - default
+     - as it stands
+     - 27 of 30
+     - 20 of 20
+     - 184 s
    * - seed 2
      - before the sync and channel 3 parts, on the earlier RTL
      - 22 of 30
@@ -233,7 +238,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 20 of 20
      - 258 s
 
-The last default row comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut3`` on this bench, which took 263 s for its two checks, 194 s of them in the mutant check. The wall times of the two rows added with the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
+The last default row comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut4`` on this bench, which took 184 s of wall time with 4 threads. The bench check (67 s) ran alongside the mutant check (184 s). The wall times of the rows added since the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
 
 These survivors of the default draw are now caught:
 
@@ -252,6 +257,8 @@ These survivors of the default draw are now caught:
      - The ``TIME_LOW`` part of the core reset run. After a core reset the time base starts 5 words below 0, so that it reads 0 at the first word, and a ``TIME_LOW`` read in those cycles returns ``FFFFFFFC`` or ``FFFFFFFE``. ``TIME_HIGH`` must then read ``FFFF``, and with the mutant it stays at 0 (``TIME_HIGH and TIME_LOW read 0000_fffffffc, the bench counts -22 to 10 words from the reset's end``). The earlier reason for this survivor assumed that the high bits stay 0 until the count passes 2^32 words, which missed these cycles.
    * - ``trigger_control.sv:166``, ``pending[c][older_slot[c]]`` stuck at 1 in the head search over windows that complete in the current cycle, in the copy for channel 3 and its first window slot
      - The pass-end part of the rings run, behind a third window and in the half with the core reset released one ``clk_core`` cycle after a ``clk_cfg`` edge. The newer window of channel 3 completes 36 words before the older header, with the smallest lead with which the reference window of channel 0 still follows by one pass. The mutant finds it as the queue head one cycle late, so the filter misses it at the end of the pass and starts it after 10 idle cycles (``a newer window of channel 3 completed 36 words before the older header, no later than the reference window, but started after an idle filter (interval 1034 cycles)``).
+   * - ``register_file.sv:265``, ``store_finish`` stuck at 1 as the condition that loads ``reg_rdata`` from the store, so the read data register follows ``store_rdata`` in every cycle without a request
+     - The SLVERR read data check in the core reset run. A store read that a core reset cuts off answers SLVERR with the last store word read over AXI instead of 0 (``read of 474 answers SLVERR with data 47b350fb``). Every other read is unchanged, because the AXI slave copies ``reg_rdata`` only in the cycle after it was loaded for a request or for a finished store access.
 
 The mutant in the head search shows at the ports only under a narrow set of conditions, which is why the earlier reason for it (at line 159) held that no port could show it. It acts only when the queue holds nothing else and the newer window of channel 3 completes in the first slot while the older window, in the second slot, does not complete in the same cycle. A channel's first window takes the first slot, so the newer window lands there only when a third window still held it as the older one was accepted and has been released since. The first word of a channel's windows never moves back from one trigger to the next, so the newer window completes after the older one, which then stays locked until the filter has read it, at least one pass after it completed. The newer window must fit into the 128 ring words after the older one before the ring stalls, so it can complete late only if the channel stops writing on the very word after the older window's last word and starts again about 130 words before that pass ends, some 900 words later. Its completion must then fall on the one cycle that decides whether the filter takes it at the end of the pass. That cycle is reached with only one of the two ``clk_cfg`` phases of the core reset release, because an enable moves the window in steps of two words.
 
@@ -267,7 +274,6 @@ Each survivor of the default draw below was checked on the RTL as it stands and 
 - ``hit_fifo.sv:81``, the read landing flag ``read_landed`` without reset. Its only input is ``read_access``, which the core reset clears at once, so the first ``clk_core`` edge inside a core reset clears the flag too. This holds in ``test_mode`` as well, where the reset comes straight from the port, because a core reset lasts at least 4 cycles. In the one cycle before that edge the flag can still be 1. It then writes ``read_data`` into prefetch place 0, because the reset holds the tail at 0, while the count, the tail and the read pointer that it also feeds are held by the reset. After the reset the first record that lands is written into place 0 at the same edge that raises the prefetch count from 0, so the stale word is never presented to the hit stream. From the first edge inside the reset on, the mutant differs from the RTL only in that one unread word. Simulated: all eleven runs started from all ones, as the mutant check starts them, and the workload and both core reset runs started from random states with two seeds (``+verilator+rand+reset+2``, seeds 2 and 3), agree at the ports with and without the mutant.
 - ``deconv_filter.sv:446``, bit 2 of ``hold_count`` inverted where it enters the decrement, which becomes ``(hold_count ^ 4) - 1``. The count is cleared by the reset, is loaded with 8 only (``L`` for a full block, and 256 - 31 * 8 = 8 for the last one), and is read only as ``hold_count != 0`` in ``hold_advance``. From 8 the mutated count runs 8, 11, 14, 9, 12, 7, 2, 5, 0. It is non-zero for exactly the same 8 advances as the RTL's 8, 7 and so on down to 0, and it then stays at 0 because no advance happens at 0. A load in mid-count restarts both at 8. The zero test therefore gives the same sequence for every input, and no port can differ. Simulated: all eleven runs agree at the ports with and without the mutant, and so does the core reset run from a random start (seed 2).
 - ``deconv_filter.sv:317``, bit 4 of ``fetched_high`` inverted at the flop output. The flop holds its value through a multiplexer that reads this same output, so the stored bit flips at every lane clock edge without a fetch, and the reader sees it inverted once more. The odd sample is therefore right in the cycle after the first hold edge and wrong one cycle later. Within a window pass a ring word arrives in every other cycle, across block and window boundaries alike, because a block has an even length of 32 cycles, and every odd sample that enters a sum is read exactly one hold edge after its load. The register is read later only before the first word of a window that starts from an idle filter, where the block load at block cycle 5 overwrites the samples, and after the last word of a pass, where no sum that reaches the hold chain takes them. Simulated: all eleven runs agree at the ports with and without the mutant, and so does the core reset run from a random start (seed 2). A local copy of the RTL that replaces every odd sample read away from its first hold edge by a random 13-bit value (7 to 124 such reads per run) passes all eleven runs, so none of those reads reaches a record.
-- ``register_file.sv:265``, ``store_finish`` stuck at 1 as the condition that loads ``reg_rdata`` from the store, so the read data register follows ``store_rdata`` in every cycle without a request. The AXI slave copies ``reg_rdata`` only in the cycle after it was loaded for a request or for a finished store access, so every OKAY and DECERR read, and every SLVERR read answered at once during a core reset, is unchanged. This mutant does change a port, in one case: a store read that a core reset cuts off answers SLVERR with the last store word read over AXI instead of 0. The interface specification gives the read data of DECERR (0) but not of SLVERR, so the bench does not check it. A local copy of the bench that also requires 0 with every store read answered SLVERR fails the core reset run with the mutant on (``store read of word 29 answers SLVERR with data 47b350fb``) and passes without it. If the specification is to state that a read answered with SLVERR returns 0, as the RTL does, that check should be added to the bench.
 
 The second draw leaves these survivors. It was not run again with the parts added for the default draw.
 
@@ -284,7 +290,7 @@ With 22 of 30 the second draw is below the bar of 26.
 Not checked
 -----------
 
-The bench does not exercise scan shift or ``test_mode``, the 48-bit time base beyond 32 bits (``TIME_HIGH`` is seen at 0 and, in the cycles before the first word after a core reset, at ``FFFF``), the wrap of the 22-bit header time, or unaligned AXI addresses. The read data of a read that answers SLVERR is not checked, because the specification does not give it. The exact word on which an enable, a disable or a reset release acts is checked only within the ranges above.
+The bench does not exercise scan shift or ``test_mode``, the 48-bit time base beyond 32 bits (``TIME_HIGH`` is seen at 0 and, in the cycles before the first word after a core reset, at ``FFFF``), the wrap of the 22-bit header time, or unaligned AXI addresses. The exact word on which an enable, a disable or a reset release acts is checked only within the ranges above.
 
 Segment maxima that differ in their lowest bits are placed on purpose only in the last argmax group, with segment 29 against segments 30 and 31. A fault in the low bits of the other groups' comparators, or of the second stage that compares the eight group winners, is caught only if some window happens to hold maxima that close.
 

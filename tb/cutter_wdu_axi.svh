@@ -192,6 +192,11 @@
     data = request_read_data;
     response = request_read_response;
     read_busy = 1'b0;
+
+    // Error answers carry no data
+    if (response == SLVERR || response == DECERR)
+      check(data == '0, $sformatf("read of %03h answers %s with data %08h", address,
+                                  response == SLVERR ? "SLVERR" : "DECERR", data));
   endtask
 
   // Expected responses and read data
