@@ -210,11 +210,18 @@ def chop(region, width, height, gap_x, gap_y):
     return region - cuts
 
 
-def keep_wide(region, min_width, min_area):
+def keep_wide(region, min_width, min_space, min_area):
     """Keep the parts of a region at least min_width wide and min_area large."""
     half = um(min_width / 2.0) - 1
     opened = region.sized(-half, -half, 2).sized(half, half, 2) & region
-    return opened.with_area(int(min_area / (dbu * dbu)), None, False)
+    kept = opened.with_area(int(min_area / (dbu * dbu)), None, False)
+    kept.merge()
+
+    # Drop the pieces that still break width or space, such as two wide
+    # parts joined through a narrow neck where keep-outs meet at a corner
+    errors = kept.width_check(um(min_width), False, pya.Metrics.Euclidian).edges()
+    errors += kept.space_check(um(min_space), False, pya.Metrics.Euclidian).edges()
+    return kept.not_interacting(errors)
 
 
 results = {}
@@ -256,7 +263,7 @@ if "Activ" in chosen:
     edge = max(rule("AFil_c"), rule("AFil_c1"), rule("AFil_d"))
     space = (free & outline.sized(-um(edge), -um(edge), 2)) - keepout
     pieces = chop(space, rule("AFil_a"), rule("AFil_a"), rule("AFil_b"), rule("AFil_b"))
-    fill = keep_wide(pieces, rule("AFil_a1"), rule("AFil_a1") ** 2)
+    fill = keep_wide(pieces, rule("AFil_a1"), rule("AFil_b"), rule("AFil_a1") ** 2)
     place("Activ", fill)
     density("Activ", fill)
 
@@ -274,7 +281,7 @@ if "GatPoly" in chosen:
     edge = max(rule("GFil_d"), rule("GFil_e"))
     space = (free & outline.sized(-um(edge), -um(edge), 2)) - keepout
     pieces = chop(space, rule("GFil_a"), rule("GFil_a"), rule("GFil_c"), rule("GFil_c"))
-    fill = keep_wide(pieces, rule("GFil_b"), rule("GFil_b") ** 2)
+    fill = keep_wide(pieces, rule("GFil_b"), rule("GFil_c"), rule("GFil_b") ** 2)
     place("GatPoly", fill)
     density("GatPoly", fill)
 
@@ -308,7 +315,7 @@ for level in range(1, 6):
                + grown(memories, rule("MFil_c")))
     space = outline.sized(-um(rule("MFil_c")), -um(rule("MFil_c")), 2) - keepout
     for width, height, gap in patterns:
-        fill = keep_wide(metal_pieces(space, width, height, gap), rule("MFil_a1"), rule("MFil_a"))
+        fill = keep_wide(metal_pieces(space, width, height, gap), rule("MFil_a1"), rule("MFil_b"), rule("MFil_a"))
         reached = (area(metal) + area(fill)) / outline_area
         log(f"{name}: {width:g} x {height:g} um at {gap:g} um reaches {100 * reached:.1f}%")
         if reached >= goal:
@@ -326,7 +333,7 @@ if "TopMetal1" in chosen:
                + grown(memories, rule("TM1Fil_c")))
     space = outline.sized(-um(rule("TM1Fil_c")), -um(rule("TM1Fil_c")), 2) - keepout
     pieces = chop(space, rule("TM1Fil_size_x"), rule("TM1Fil_size_y"), rule("TM1Fil_space"), rule("TM1Fil_space"))
-    fill = keep_wide(pieces, rule("TM1Fil_a"), rule("TM1Fil_a") ** 2)
+    fill = keep_wide(pieces, rule("TM1Fil_a"), rule("TM1Fil_b"), rule("TM1Fil_a") ** 2)
     place("TopMetal1", fill)
     density("TopMetal1", fill, strap)
 
