@@ -128,6 +128,18 @@ Checks of the checks
 
 ``tests/flow/bad_final_layout.sh`` on the filled base layout: the final layout check passes on it and fails on each of seven broken copies (Metal3 and Activ fill in the notch, TopMetal2 fill, Activ fill over a cell, Metal4 fill over an SRAM, a close TopMetal2 pair, and all Metal3 fill removed, which leaves windows under 25%). ``scripts/fill_timing.sh`` fails on a copy of the logs with one negative setup slack and one log missing.
 
+Extra rule sets on the first fill
+---------------------------------
+
+``signoff run signoff/cutter_wdu_drc_full.toml --only drc`` ran on the first filled layouts of both revisions, at the lowest priority beside other work. Main rules, wells and extra rule sets 1, 2 and 3 found nothing. Extra rule set 5 found 166 markers in the base and 172 in the ECO revision, all on the metal fill:
+
+.. code-block:: none
+
+   M2Fil.a1: 56, M2Fil.b: 70, M3Fil.a1: 12, M3Fil.b: 25, M5Fil.a1: 2, M5Fil.b: 1   (base)
+   M2Fil.a1 edge-pair: (826.125,964.951;826.125,965.305)|(827,965.789;827,965.435)
+
+Each was a piece made of two wide parts joined through a neck 0.13 um high, where the keep-outs of two wires met at a corner. Cutting off parts narrower than the minimum width keeps such a piece whole, because both of its parts are wide. The stage now drops every piece that still breaks the fill's width or space after the cut. A KLayout check of M2Fil.a1, M2Fil.b and M2Fil.c on the new Metal2 fill found none (56, 70 and 0 before), and Metal2 density fell from 42.46% to 42.33%. Extra rule sets 0 and 4 were stopped unfinished after about an hour, when the fill changed. A release run that had started with the first fill was stopped too, while its base fill ran, and started again from a clean checkout.
+
 Not done here
 -------------
 
