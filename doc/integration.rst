@@ -18,7 +18,7 @@ Views
    * - View
      - Content
    * - GDS (``cutter_wdu.gds``)
-     - Full layout of the block
+     - Full layout of the block, with its density fill and the L drawn as its boundary
    * - LEF (``cutter_wdu.lef``)
      - Abstract with the bounding box as its size, signal pins, TopMetal1 supply pins, and obstructions on every routing layer over the L only. The notch is free of obstructions.
    * - Liberty (``cutter_wdu_slow.lib``, ``cutter_wdu_fast.lib``)
@@ -30,7 +30,7 @@ Views
    * - SDC (``cutter_wdu_func.sdc``, ``cutter_wdu_shift.sdc``)
      - The block's constraints for each mode, as read after the tree and written out flat. The ECO revision's carry its 0.06 ns hold uncertainty and 0.75 ns transition limit.
 
-What was checked on them: the GDS is the one that the sign-off command passed through DRC (the kit deck's main rules) and LVS. The netlist is the final layout's, which the sign-off command proved equivalent to the synthesized netlist and simulated with the testbench. The SPEF comes from the flow's extraction with sign-off's corner factors, and the flow's routed timing on it agreed with sign-off's within 1 ps of setup and hold slack (release 1.0, base revision). The LEF's obstructions were cut to the L by the script that writes it, which fails if it finds no full-box obstruction to cut. The Liberty models were not simulated or compared against flat timing of the block.
+What was checked on them: the GDS is the filled one that the sign-off command passed through DRC (the kit deck's main rules, and its density rules but for the items under Fill and density) and LVS. The netlist is the final layout's, which the sign-off command proved equivalent to the synthesized netlist and simulated with the testbench. The SPEF comes from the flow's extraction with sign-off's corner factors, and the flow's routed timing on it agreed with sign-off's within 1 ps of setup and hold slack (release 1.0, base revision). The LEF's obstructions were cut to the L by the script that writes it, which fails if it finds no full-box obstruction to cut. The Liberty models were not simulated or compared against flat timing of the block.
 
 Outline and pins
 ----------------
@@ -91,7 +91,7 @@ The delivered GDS is filled to the kit's density rules. Fill is added to the GDS
 - TopMetal1 fill lies between the supply straps, 3 um from them.
 - No fill lies over an SRAM, in the notch, or on TopMetal2.
 
-.. list-table:: Density over the block's area (3,702,512 um2), base revision
+.. list-table:: Density over the block's area (3,702,512 um2), base revision, from the kit deck in the release 1.1 run
    :header-rows: 1
 
    * - Layer
@@ -100,42 +100,42 @@ The delivered GDS is filled to the kit's density rules. Fill is added to the GDS
      - Kit's global limits
    * - Activ
      - 30.1%
-     - 35.4%
+     - 35.39%
      - 35 to 55%
    * - GatPoly
      - 18.1%
-     - 18.1%
+     - 18.15%
      - at least 15%
    * - Metal1
-     - 24.8%
-     - 48.0%
+     - 24.9%
+     - 47.96%
      - 35 to 60%
    * - Metal2
      - 13.5%
-     - 42.5%
+     - 42.33%
      - 35 to 60%
    * - Metal3
      - 15.8%
-     - 41.2%
+     - 41.15%
      - 35 to 60%
    * - Metal4
      - 12.4%
-     - 40.1%
+     - 40.07%
      - 35 to 60%
    * - Metal5
      - 7.1%
-     - 48.0%
+     - 48.00%
      - 35 to 60%
    * - TopMetal1
      - 7.9%
-     - 31.4%
+     - 31.35%
      - 25 to 70%
    * - TopMetal2
      - 0%
      - 0%
      - 25 to 70%
 
-The ECO revision is within 0.3 points of these figures on every layer.
+In every 800 um window of the deck's grid the fill covers at least 32.7% (Activ) and 28.3% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision is within 0.2 points of these figures on every layer, and its lowest window is at 28.1%.
 
 What the chip's fill must do:
 
@@ -143,7 +143,33 @@ What the chip's fill must do:
 - Fill the notch, which the block leaves empty. The kit deck's 800 um windows that reach into the notch count it as empty when the block is checked alone, so they reach their 25% only with the chip's own layout in the notch.
 - Bring TopMetal2 over the block to the kit's 25% with the chip's straps and fill. TopMetal2 over the block is free for them, subject to TM2.bR as given under Power.
 
-The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the table under Fill timing shows.
+The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (release 1.1 run).
+
+.. list-table:: Timing without fill and with grounded fill, ``func`` mode
+   :header-rows: 1
+
+   * - Revision and corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Transition misses
+   * - Base, slow
+     - +0.246 / +0.079
+     - +0.151 / +0.221
+     - 0 / 0
+   * - Base, fast
+     - +2.556 / +2.539
+     - +0.052 / +0.071
+     - 0 / 0
+   * - ECO, slow
+     - +0.284 / +0.203
+     - +0.174 / +0.190
+     - 0 / 0
+   * - ECO, fast
+     - +2.556 / +2.539
+     - +0.035 / +0.050
+     - 0 / 0
+
+The figures are the flow's routed timing. On the base revision without fill it agrees with sign-off's within 1 ps; on the ECO revision it reads fast-corner hold 7 ps below sign-off's +0.042 ns. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
 
 Clocks
 ------

@@ -188,6 +188,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      -
      - 11 slew misses without the net keep-out, 0 with it
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12 and 15.
+   * - `17 release 1.1, base revision <17-release.rst>`__, commit 8a351d6
+     - final, fill, GDS, sign-off: SIGNOFF OPEN (density items pending)
+     - +0.246 (extracted); +0.079 with grounded fill
+     - 0
+     - +0.151 slow, +0.053 fast
+     - 0
+     - 0 (router), 0 (kit deck, main rules and extra sets); density: notch windows and TM2.c
+     - 1.150 mm2, 51.3%, 1.69% hold buffers
 
-RTL freeze is declared at commit ``acc903f`` (run 12), and release 1.0 at commit ``06eb1b4`` (run 15). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 15 for both revisions, which the sign-off command's record check compares later runs against.
+   * - `17 release 1.1, ECO revision <17-release.rst>`__, commit 8a351d6
+     - ECO, final, fill, GDS, sign-off: SIGNOFF OPEN (density items pending)
+     - +0.284 (extracted); +0.203 with grounded fill
+     - 0
+     - +0.174 slow, +0.042 fast (0.06 ns uncertainty)
+     - 0
+     - 0 (router), 0 (kit deck, main rules and extra sets); density: notch windows and TM2.c
+     - 1.154 mm2, 51.4%, 404 cells added or resized
+
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16 and 17.
+
+RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15) and release 1.1 at commit ``8a351d6`` (run 17). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 17 for both revisions, which are run 15's to the last digit, and the sign-off command's record check compares later runs against them.

@@ -2,9 +2,11 @@
 
 Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It takes two 12-bit samples per channel per 7.0 ns cycle from four ADCs, tracks and removes each channel's baseline, keeps 1.8 us of history in a ring per channel, deconvolves a 256-sample window around each trigger with the channel's 32-tap kernel, and unfolds the result into photoelectron records on a 32-bit valid/ready stream. Configuration is over AXI4-Lite. The block is hardened flat as `cutter_wdu` in IHP SG13G2 with eight kit SRAMs, in an L-shaped outline that leaves the northeast corner to the chip's ADC reference and clock generator.
 
-![Routed layout of release 1.0, base revision, north up, with the notch at the northeast](runs/15-release-base.png)
+![Release 1.1, base revision: the eight SRAMs by name, the cells by kind, signal wires, and the notch at the northeast (runs/17)](runs/17-release-base.png)
 
-**Release 1.0** is commit `06eb1b4`. `make signoff` from a clean checkout (started at `2753444` and brought to `06eb1b4` before the stages that the later commits change, runs/15) rebuilt the block from RTL to GDS, repaired it on the routed layout, built the hold and transition ECO on top, and ran the sign-off command on both revisions and every project check (runs/15). The **base revision is signed off**: SIGNOFF PASS for `cutter_wdu`, and every project check passes. The **ECO revision** (`signoff/cutter_wdu_eco.toml`) is **signed off** too: SIGNOFF PASS for `cutter_wdu_eco`, with the clock tree, pins, ports, outline and logic held to the base by its frozen table, and its change count within budget. Its 0.06 ns hold uncertainty and 0.75 ns transition limit stand in its mode constraints (`eco/`), which the slack and electrical checks judge, because a configuration cannot tighten the locked limits. The figures below come from that run, and `runs/signoff.csv` holds its record. RTL freeze was declared at commit `acc903f`, and two RTL changes after freeze, each with its sign-off report as reason, are listed in runs/14.
+**Release 1.1** is commit `8a351d6`. One `make signoff` in a clean checkout, started at `b4debc4` and brought forward to `8a351d6` before the sign-off command first ran (those commits change only `signoff/pending`, run records and documents; runs/17), rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top and filled that too, and ran the sign-off command on both revisions and every project check. The sign-off command gives **SIGNOFF OPEN** for `cutter_wdu` and for `cutter_wdu_eco`: every check passes except the kit deck's density items listed in `signoff/pending`, so **neither revision is signed off**. Those items are TopMetal2's global density (TM2.c), which is the chip's layer and carries no fill of the block, and the 800 um density windows that reach into the notch, which the deck counts as empty (the project's own check of each window over the block's area passes instead). Every project check passes, including the final layout check of fill and local density on both revisions, timing with the fill extracted as grounded wires, and the scan shift on both netlists. The layout up to the final routing is that of release 1.0, cell for cell, and the figures below come from the release 1.1 run, whose record `runs/signoff.csv` holds.
+
+**Release 1.0** was commit `06eb1b4` (runs/15): SIGNOFF PASS for both revisions, without fill and without the density rules. RTL freeze was declared at commit `acc903f`, and two RTL changes after freeze, each with its sign-off report as reason, are listed in runs/14. The ECO revision's 0.06 ns hold uncertainty and 0.75 ns transition limit stand in its mode constraints (`eco/`), which the slack and electrical checks judge, because a configuration cannot tighten the locked limits.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
@@ -19,6 +21,9 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 | Static IR drop | 2% per rail | 0.24% (2.8 mV), fed over the TopMetal1 pins | 0.24% (2.8 mV) |
 | Power on the workload | | 97.6 mW (clock 48.9 mW) | 97.7 mW |
 | Routing, antennas, LVS, DRC (kit deck, main rules) | clean | clean | clean |
+| Density (kit deck) | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window | Activ 35.4%, GatPoly 18.1%, Metal1 to Metal5 40.1 to 48.0%, TopMetal1 31.4% of the block's area; every window at least 25% of its block area (lowest 32.7% Activ, 28.3% metal). Open: TopMetal2 0% (the chip's layer) and the windows that reach into the notch, which the deck counts as empty | Activ 35.4%, Metal1 to Metal5 40.1 to 47.9%; lowest window 28.1% metal; the same open items |
+| Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.079 ns at slow, hold +0.071 ns at fast, no transition miss | setup +0.203 ns at slow, hold +0.050 ns at fast, no pin over 0.75 ns |
+| Kit deck, extra rule sets, on the filled GDS | clean | main rules and all six extra rule sets 0 markers, 2 h 03 min; density items as above | the same, 2 h 04 min |
 | Outline | L, notch 30% x 40% at the northeast, at most 4,207,400 um2 | 2,180 x 1,930 um (4,207,400 um2), notch 654 x 772 um, nothing in it | frozen to the base |
 | Utilization | 53% | 51.3% | 51.4% |
 | Pin sides | ADC south; hit, trigger, sync west; AXI north | as specified, none on the notch or east edges | frozen to the base |
@@ -27,10 +32,10 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 | Testbench | every run passes | 15 of 15, also on the synthesized and final netlists | 15 of 15, also on the final netlist |
 | Register match with the RTL | every register | 7,823 of 7,823 proved | 7,823 of 7,823 proved; the netlist equals the base's |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 | same RTL |
-| Scan shift, eight chains | every chain flushes | pass on the final netlist | not run on the ECO netlist |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20; the three left cannot change a port (written reasons) | same RTL |
+| Scan shift, eight chains | every chain flushes | pass on the final netlist | pass on the final netlist |
 
-Closed in the base revision: every check of the sign-off command, including setup and hold at every corner, slew and load, clock-pin slew and the register match against the RTL, which were open at RTL freeze. The kit deck's extra rule sets ran in full on the layout at RTL freeze (0 markers, 2 h 45 min) and were started on the release layout, where they had not finished at the time of this commit (runs/15). Open: the kit deck's density rules fail on the release layout, because neither revision has metal or active fill (Metal1 to Metal5 at 6 to 22% and Activ at 26.5% against a 35% minimum); the sign-off configurations do not run them. Scan shift was simulated on the base netlist only.
+Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist; three more mutants caught and written reasons for the rest. Open: the kit deck's TM2.c and notch-window density items above, which stand in `signoff/pending` with their reasons; the clk_core register skew of 0.905 ns against the plan's 0.85 ns target (the clock report prints both, and timing is met with it); the second mutant draw (`--seed 2`) at 22 of 30, which was not run again. The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/17).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
