@@ -81,7 +81,9 @@ The fill kept 2 um clear of 8 nets near the 0.75 ns limit. The scan shift passed
 Not run
 -------
 
-``make views`` was not run on these layouts, so the hand-off views of release 1.1 are to be built from this commit. The second mutant draw (``--seed 2``) was not run again.
+The second mutant draw (``--seed 2``) was not run again.
+
+After the run, ``make views`` and ``make views VIEW_REVISION=eco`` in the same clone built both revisions' hand-off views (exit 0), with the filled GDS as ``cutter_wdu.gds``. The Liberty models were not compared against flat timing.
 
 
 Kit deck, extra rule sets
