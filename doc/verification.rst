@@ -92,7 +92,7 @@ Runs
    * - ``+test=backpressure``
      - Twelve windows of 24 and 5 photoelectrons with ``hit_ready`` low until the FIFO stops filling, then triggers that find the queue and rings full, then random ``hit_ready`` and a drain. No record may be lost or repeated, and ``CH_LOST`` must match.
    * - ``+test=rings``
-     - ``trig_in`` 3 words after an enable with settle 0 (shortened, first word within the enable range), a trigger 120 words after a window, both ranges of a channel locked with triggers arriving, a trigger whose remaining words reach another locked window (must be lost), and ``trig_in`` every other word across the end of a stall. Channel 3 is then enabled with settle 0 and gets ``trig_in`` 3 words later and a self-trigger 4 words after that, so both windows start at the enable and complete in the same word, and the ``trig_in`` window must come out first. Then channels 3, 2 and 1 in turn lock two windows and stay idle while ``trig_in`` every 100 words keeps the other three channels' windows queued, for about 11, 19 and 27 filter passes. No window of the idle channel may come out a second time. Last, in two halves with the core reset released at each ``clk_cfg`` phase, a window of channel 0 placed at a searched distance after a window of channel 3 finds the smallest lead of its last word over the older header with which it still follows that header by exactly one filter pass. Channel 3 is then disabled on the word after its window's last word (the offset is searched from the ports as well) and enabled again, so that its next window fills the following 128 ring words and completes with about that lead. The newer window must follow by exactly one pass when its lead is no smaller than the reference's, and must wait when it is smaller. This is done once with the two windows alone and once behind a third window of channel 3 that opens 60 words before the older one.
+     - ``trig_in`` 3 words after an enable with settle 0 (shortened, first word within the enable range), a trigger 120 words after a window, both ranges of a channel locked with triggers arriving, a trigger whose remaining words reach another locked window (must be lost), and ``trig_in`` every other word across the end of a stall. Each channel in turn is then enabled with settle 0 and gets ``trig_in`` 3 words later and a self-trigger 4 words after that, so both windows start at the enable and complete in the same word, and the ``trig_in`` window must come out first. Then channels 3, 2 and 1 in turn lock two windows and stay idle while ``trig_in`` every 100 words keeps the other three channels' windows queued, for about 11, 19 and 27 filter passes. No window of the idle channel may come out a second time. Last, in two halves with the core reset released at each ``clk_cfg`` phase, a window of channel 0 placed at a searched distance after a window of channel 3 finds the smallest lead of its last word over the older header with which it still follows that header by exactly one filter pass. Channel 3 is then disabled on the word after its window's last word (the offset is searched from the ports as well) and enabled again, so that its next window fills the following 128 ring words and completes with about that lead. The newer window must follow by exactly one pass when its lead is no smaller than the reference's, and must wait when it is smaller. This is done once with the two windows alone and once behind a third window of channel 3 that opens 60 words before the older one.
    * - ``+test=unfolder``
      - Peaks at samples 0 and 255, exactly 24 photoelectrons, 30 photoelectrons (limit flag), pile-up 2 samples apart, and a saturated subtraction with ``S = 7``. Then three near-tie windows, each with one photoelectron whose deconvolved peak in segment 29 (samples 232 to 239) is a multiple of 4 and a second one in segment 30 or 31 that peaks 1, 2 or 0 codes higher (900 against 901 in segment 30, 902 in segment 31 and 900 in segment 30). The bench finds the pulse amplitudes with its own deconvolution. Only the argmax of the last group of four segments decides which photoelectron is found first, and the first record must come from the higher peak, or from segment 29 on the tie. Then four single-tap windows on channels 2 and 3 (``h[0] = 4096`` with ``S = 12``, ``h[0] = -1`` with ``S = 0``, ``h[13] = 32`` with ``S = 5`` and ``h[30] = -16384`` with ``S = 14``), each of which must read out all 20 of its sample offsets.
    * - ``+test=registers +seed=4``

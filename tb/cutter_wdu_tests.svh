@@ -704,22 +704,28 @@
     end
     disable_channel(0);
 
-    // Two windows of channel 3 that both start at the enable complete in the same word, trig_in first
-    $display("rings: trig_in and a self-trigger right after enable on channel 3");
-    disable_channel(3);
-    setup_channel(3, CONTROL_ENABLE | SELF_TRIGGER | TRIG_IN, trigger_value(300, 32), baseline_value(4, 16, 20),
-                  timing_value(0, 0), unfold_value(256, 4, 12));
-    word = word_now + 3;
-    schedule_trig(word);
-    add_pulse(3, word + 4, 0, 800);
-    wait_until_word(word + 400);
-    drain();
-    index = find_window(3, word);
-    check(index >= 0 && find_window(3, word + 4) == index + 1,
-          "the two windows of channel 3 that start at the enable did not come out trig_in first");
-    disable_channel(3);
-    setup_channel(3, CONTROL_ENABLE | SELF_TRIGGER, trigger_value(300, 32), baseline_value(4, 16, 20),
-                  timing_value(1, 0), unfold_value(256, 4, 12));
+    // Two windows of one channel that both start at the enable complete in the same word, trig_in first.
+    // Every channel is tried, since each keeps its own record of which window is older.
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("rings: trig_in and a self-trigger right after enable on channel %0d", c);
+      disable_channel(c);
+      setup_channel(c, CONTROL_ENABLE | SELF_TRIGGER | TRIG_IN, trigger_value(300, 32), baseline_value(4, 16, 20),
+                    timing_value(0, 0), unfold_value(256, 4, 12));
+      word = word_now + 3;
+      schedule_trig(word);
+      add_pulse(c, word + 4, 0, 800);
+      wait_until_word(word + 400);
+      drain();
+      index = find_window(c, word);
+      check(index >= 0 && find_window(c, word + 4) == index + 1,
+            $sformatf("the two windows of channel %0d that start at the enable did not come out trig_in first", c));
+      disable_channel(c);
+
+      // Restore the channel's setting for the parts below
+      if (c > 0)
+        setup_channel(c, CONTROL_ENABLE | SELF_TRIGGER | (c == 2 ? TRIG_IN : 0), trigger_value(300, 32),
+                      baseline_value(4, 16, 20), timing_value(1, 0), unfold_value(256, 4, 12));
+    end
     wait_words(40);
 
     // A trigger 120 words after a window on the same channel
