@@ -384,4 +384,4 @@ The slave serves one transaction at a time. It takes a write when both the addre
 Scan
 ----
 
-In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz in phase. Every flip-flop is a muxed-D scan flop on one of eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold clk_core flops, chain 7 the clk_cfg flops. ``scan_en`` forces every clock gate open. ``test_mode`` drives the internal resets from the reset ports and holds every SRAM disabled.
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz in phase. Every flip-flop is a muxed-D scan flop on one of eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold clk_core flops, chain 7 the clk_cfg flops. ``scan_en`` forces every clock gate open. ``test_mode`` drives the internal resets from the reset ports and holds every SRAM disabled. A store access made while ``test_mode`` is high still answers, but the store's SRAM is neither written nor read, so the stored words keep their values and the read data is undefined.

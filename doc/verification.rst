@@ -26,7 +26,7 @@ The bench is in ``tb/``:
    * - ``run_bench.sh``
      - Builds the bench with Verilator in ``build/bench`` and runs every test
 
-Both clocks come from one process. ``clk_cfg`` toggles on every rising edge of ``clk_core``, so their rising edges coincide, and the ``clk_core`` period is taken from ``+period_ns`` (7.0 ns by default). ADC words, ``trig_in``, ``sync_in`` and ``hit_ready`` change on the ``clk_core`` edge after the DUT has sampled them. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+Both clocks come from one process. ``clk_cfg`` toggles on every rising edge of ``clk_core``, so their rising edges coincide, and the ``clk_core`` period is taken from ``+period_ns`` (7.0 ns by default). ADC words, ``trig_in``, ``sync_in`` and ``hit_ready`` change on the ``clk_core`` edge after the DUT has sampled them. ``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is raised only in the last part of the register run.
 
 Note that Verilator resumes a process that waits on a clock edge ahead of the design's flops, and a nonblocking assignment made there is already seen by those flops. The AXI master and the reset drivers therefore change their outputs one eighth of a period after the edge.
 
@@ -96,7 +96,7 @@ Runs
    * - ``+test=unfolder``
      - Peaks at samples 0 and 255, exactly 24 photoelectrons, 30 photoelectrons (limit flag), pile-up 2 samples apart, and a saturated subtraction with ``S = 7``. Then three near-tie windows, each with one photoelectron whose deconvolved peak in segment 29 (samples 232 to 239) is a multiple of 4 and a second one in segment 30 or 31 that peaks 1, 2 or 0 codes higher (900 against 901 in segment 30, 902 in segment 31 and 900 in segment 30). The bench finds the pulse amplitudes with its own deconvolution. Only the argmax of the last group of four segments decides which photoelectron is found first, and the first record must come from the higher peak, or from segment 29 on the tie. Then four single-tap windows on channels 2 and 3 (``h[0] = 4096`` with ``S = 12``, ``h[0] = -1`` with ``S = 0``, ``h[13] = 32`` with ``S = 5`` and ``h[30] = -16384`` with ``S = 14``), each of which must read out all 20 of its sample offsets.
    * - ``+test=registers +seed=4``
-     - Defaults, every strobe pattern on every read-write register, read-only writes, DECERR, store partial strobes, coefficient writes to an enabled channel and with a window in flight, store reads while the filter runs after core resets released at both ``clk_cfg`` phases, a write and a read on one address, and 24 back-to-back transactions with the response readies held high.
+     - Defaults, every strobe pattern on every read-write register, read-only writes, DECERR, store partial strobes, coefficient writes to an enabled channel and with a window in flight, store reads while the filter runs after core resets released at both ``clk_cfg`` phases, a write and a read on one address, and 24 back-to-back transactions with the response readies held high. Last, with every channel disabled and the core drained, ``test_mode`` is raised. A write to a free store word must answer and leave the word unchanged, and a core reset must then show in ``STATUS`` (bit 0 alone) and make an ``EPOCH`` read answer SLVERR. ``test_mode`` falls while ``rst_core_n`` is still low, so the synchronizer holds the core in reset until it is released as usual, and the store word is read back.
    * - ``+test=baseline``
      - Enable on a 200-code pedestal with a pulse and ``trig_in`` while settling (no window, nothing lost), a pulse after settling, a pedestal step to 400 re-acquired after the veto time-out, and negative polarity at 3800 with a pulse down to code 800. Then each channel in turn sees its pedestal drop from 1500 to 900 codes with a time-out of 64, 320, 192 and 384 words (``timeout`` 1, 5, 3 and 6). A ``trig_in`` window spans the re-acquire word, and the rise of ``d`` from -600 to 0 there must give the window's only record.
    * - ``+test=sync``
@@ -104,7 +104,7 @@ Runs
    * - ``+test=disable``
      - A disable during an open window (no header, no count, lock released), the kernel write that then succeeds and is used, and a disable with a complete window queued (processed, kernel write refused until it leaves).
 
-Every run checks every record against the scoreboard. The AXI readies ``axi_bready`` and ``axi_rready`` are held high in the workload, backpressure, rings, unfolder, baseline, sync and disable runs and in the last two parts of the register run. They toggle at random in the reset runs and in the rest of the register run.
+Every run checks every record against the scoreboard. The AXI readies ``axi_bready`` and ``axi_rready`` are held high in the workload, backpressure, rings, unfolder, baseline, sync and disable runs and in the last three parts of the register run. They toggle at random in the reset runs and in the rest of the register run.
 
 Results
 -------

@@ -1414,7 +1414,50 @@
     end
     repeat (4) @(posedge clk_cfg);
     check(writes_outstanding == 0 && reads_outstanding == 0, "responses outstanding after back-to-back transactions");
+    test_mode_access();
     check_counters();
+  endtask
+
+  // In test_mode the core reset comes straight from its port and every SRAM is held disabled
+  task automatic test_mode_access();
+    logic [31:0] data;
+    logic [31:0] kept;
+    int response;
+    int word;
+
+    $display("registers: core reset and a store write in test_mode");
+    for (int c = 0; c < CHANNELS; c++)
+      disable_channel(c);
+    drain();
+    word = 64 * 2 + 45;
+    kept = random_word();
+    write_register(store_address(word), kept);
+
+    // Write a free store word, which must keep its value
+    @(posedge clk_cfg);
+    #(drive_delay);
+    test_mode = 1'b1;
+    @(posedge clk_cfg);
+    axi_write_now(store_address(word), ~kept, 4'hF, response);
+    check(response == OKAY || response == SLVERR, $sformatf("store write in test_mode answers %0d", response));
+
+    // Assert the core reset and look for it in STATUS
+    @(posedge clk_core);
+    assert_resets(1'b1, 1'b0);
+    read_register(STATUS, data, response);
+    check(response == OKAY && data == 32'h1, $sformatf("STATUS in a test_mode core reset reads %08h (answer %0d)",
+                                                      data, response));
+    read_register(EPOCH, data, response);
+    check(response == SLVERR, $sformatf("EPOCH read in a test_mode core reset answers %0d", response));
+
+    // Leave test_mode with the reset still low, so the synchronizer holds the core in reset, then release it
+    @(posedge clk_core);
+    #(drive_delay);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk_core);
+    release_resets(1'b1, 1'b0);
+    wait_words(20);
+    expect_register(store_address(word), kept);
   endtask
 
   // Baseline acquisition, re-acquisition and negative polarity
