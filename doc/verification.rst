@@ -109,7 +109,7 @@ Every run checks every record against the scoreboard. The AXI readies ``axi_brea
 Results
 -------
 
-All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's CPU time alone, without the build, measured on the netlist that the sign-off mutant check simulates, with no mutant switched on, in the mutant check's own run of the bench. The times were taken before the bench checked the read data of SLVERR answers. With that check, the sign-off bench check reports 4.2 s for all runs together, against the budget of 40 s, and ``signoff run signoff/cutter_wdu.toml --only lock,design,bench,coverage -j 4`` passes all four checks in 75 s.
+All eleven runs pass on the RTL as it stands in ``tb/run_bench.sh``, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's windows, records and CPU time alone, without the build, from the default draw's mutant check on this bench (``build/signoff/default`` below), which runs the bench on the netlist that it simulates for its mutants, with no mutant switched on. The sign-off bench check of the same run reports 3.9 s for all runs together, against the budget of 40 s. ``signoff run signoff/cutter_wdu.toml --only lock,design,bench,coverage -j 4 --out build/signoff/cov`` passes all four checks on this bench, with the bench check (74 s) alongside the coverage check (75 s), which finds 1136 of 1139 lines and 439 of 440 branches reached.
 
 .. list-table::
    :header-rows: 1
@@ -123,47 +123,47 @@ All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_
      - pass
      - 24
      - 48
-     - 0.26 s
+     - 0.19 s
    * - ``test=reset_core,seed=1``
      - pass
-     - 31
-     - 54
-     - 0.35 s
+     - 33
+     - 60
+     - 0.38 s
    * - ``test=reset_cfg,seed=2``
      - pass
-     - 44
-     - 85
-     - 0.59 s
+     - 42
+     - 82
+     - 0.62 s
    * - ``test=reset_both,seed=3``
      - pass
-     - 28
-     - 50
-     - 0.60 s
+     - 27
+     - 60
+     - 0.56 s
    * - ``test=backpressure``
      - pass
      - 17
      - 291
-     - 0.18 s
+     - 0.19 s
    * - ``test=rings``
      - pass
-     - 164
-     - 281
-     - 1.25 s
+     - 172
+     - 295
+     - 1.32 s
    * - ``test=unfolder``
      - pass
      - 20
      - 159
-     - 0.24 s
+     - 0.27 s
    * - ``test=registers,seed=4``
      - pass
      - 16
      - 32
-     - 0.21 s
+     - 0.22 s
    * - ``test=baseline``
      - pass
      - 8
      - 15
-     - 0.12 s
+     - 0.11 s
    * - ``test=sync``
      - pass
      - 9
@@ -173,9 +173,9 @@ All eleven runs pass on the RTL as it stands, with Verilator 5.046 at ``+period_
      - pass
      - 5
      - 10
-     - 0.10 s
+     - 0.08 s
 
-The workload measures 1024.0 cycles per window over 18 windows at ``L = 8`` (every interval exactly 1024), against 1024 from the specification and the limit of 1042, and prints ``FIGURE window_cycles 1024``. In the backpressure run the FIFO level stops at 254 with ``hit_ready`` low. In the core reset sweep 9 of 48 store writes and 12 of 48 store reads answer SLVERR, and no store word changes other than as its responses say. Of the six ``TIME_LOW`` reads across a core reset release, the first two land inside the reset and answer SLVERR, and the other four read the times -4, -2, 0 and 2, so two of them are taken before the first word and need ``TIME_HIGH`` at ``FFFF``. In the pass-end part of the rings run the reference window follows the older header by exactly 1024 cycles down to a lead of 36 words, in both halves. With the release at the ``clk_cfg`` edge the newer window of channel 3 completes with a lead of 37 or 35 words, and with the release one cycle later with 36 or 34, both with and without the third window, and its header follows after 1024 cycles for 37 and 36 and after 1034 cycles for 35 and 34.
+In that run the workload measures 1024.0 cycles per window over 18 windows at ``L = 8`` (every interval exactly 1024), against 1024 from the specification and the limit of 1042, and prints ``FIGURE window_cycles 1024``. In the backpressure run the FIFO level stops at 254 with ``hit_ready`` low. In the core reset sweep 9 of 48 store writes and 12 of 48 store reads answer SLVERR, and no store word changes other than as its responses say. Of the six ``TIME_LOW`` reads across a core reset release, the first two land inside the reset and answer SLVERR, and the other four read the times -4, -2, 0 and 2, so two of them are taken before the first word and need ``TIME_HIGH`` at ``FFFF``. In the pass-end part of the rings run the reference window follows the older header by exactly 1024 cycles down to a lead of 36 words, in both halves. With the release at the ``clk_cfg`` edge the newer window of channel 3 completes with a lead of 37 or 35 words, and with the release one cycle later with 36 or 34, both with and without the third window, and its header follows after 1024 cycles for 37 and 36 and after 1034 cycles for 35 and 34.
 
 The checks were seen to fail on bad input. A vector file with one sample changed by 1 fails the reference check, and early versions of the stimulus, which let a ring stall or moved the pedestal while a channel settled, failed the record comparison and the header matching. A copy of the bench that expects channels of one completion word in descending order fails the queue order check in the workload and unfolder runs (``channel 1 window completed at word 2865 follows channel 0 window completed at word 2865``). A copy whose reference flips bit 4 of every odd sample fails the record comparison in the workload run. The mutants listed below as caught by the added parts fail those parts and no other run. The ``TIME_LOW`` reads after a core reset were seen to fail on the ``register_file.sv:272`` mutant, and the pass-end part of the rings run on the ``trigger_control.sv:166`` mutant, both in a copy of the bench built against the sign-off netlist with the mutant chosen by ``+signoff_mutant``, before they were kept. The check that a read answered with SLVERR or DECERR returns 0 was seen to fail on the ``register_file.sv:265`` mutant in the core reset run and in no other run, in the mutant check's own build of the bench. Its DECERR half fails the register run in a copy of the bench that sets bit 0 of the read data of every DECERR answer (``read of 018 answers DECERR with data 00000001``).
 
@@ -218,7 +218,7 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 19 of 20
      - 194 s
    * - default
-     - as it stands
+     - before the ``test_mode`` part and the same-word pair on every channel
      - 27 of 30
      - 20 of 20
      - 184 s
@@ -237,8 +237,23 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 22 of 30
      - 20 of 20
      - 258 s
+   * - seed 2
+     - before the ``test_mode`` part and the same-word pair on every channel
+     - 22 of 30
+     - 20 of 20
+     - 233 s
+   * - default
+     - as it stands
+     - 27 of 30
+     - 20 of 20
+     - 184 s
+   * - seed 2
+     - as it stands
+     - 25 of 30
+     - 20 of 20
+     - 215 s
 
-The last default row comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut4`` on this bench, which took 184 s of wall time with 4 threads. The bench check (67 s) ran alongside the mutant check (184 s). The wall times of the rows added since the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
+The last two rows come from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/default`` and from the same command with ``--seed 2 --out build/signoff/seed2``, each with 4 threads on this bench. Their bench checks took 68 s and 67 s alongside the mutant checks. The seed 2 row before them is the same command on the bench before the ``test_mode`` part and the same-word pair on every channel, with a bench check of 66 s. The default row before them comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut4`` on that earlier bench, which took 184 s of wall time. Its bench check (67 s) ran alongside the mutant check (184 s). The wall times of the rows added since the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
 
 These survivors of the default draw are now caught:
 
@@ -264,7 +279,21 @@ The mutant in the head search shows at the ports only under a narrow set of cond
 
 This was first worked out on a local copy of the RTL that carries the change for every channel and slot behind a plusarg, with channel 0 and no third window. The enable was swept word by word over 91 positions with the release at the ``clk_cfg`` edge and over 19 positions with the release one cycle later. No port differs in the first sweep. In the second, the two positions that complete the window one cycle before the pass ends give a header interval of 1034 cycles instead of 1024. The pass-end part without the third window caught that copy, but not the sign-off mutant, which is in the copy for channel 3 and the first slot alone, so the part was moved to channel 3 and given the third window.
 
-Of the second draw, the sync part catches bit 0 of the ``since_sync`` increment stuck at 1 in ``trigger_control.sv:206``, which made a sync 25 words before the trigger look older than the run.
+Of the second draw, the sync part catches bit 0 of the ``since_sync`` increment stuck at 1 in ``trigger_control.sv:206``, which made a sync 25 words before the trigger look older than the run. These survivors of the second draw are now caught as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - ``trigger_control.sv:285``, the older-slot register of channel 0 stuck at 1 in every cycle without an accepted trigger. The report names it ``older_slot[3]``, because the netlist numbers the unpacked array from its last element.
+     - The same-word pair of the rings run, which now runs on every channel. Two windows of channel 0 that start at the enable leave with the newer one first (``channel 0 window completed at word 5619 follows channel 0 window completed at word 5619``). The pair used to run on channel 3 alone, which is why the earlier list found no cause for this survivor.
+   * - ``sram_1p_256x32.sv:16``, ``!test_mode`` stuck at 1 in the select of the coefficient store's SRAM
+     - The ``test_mode`` part of the register run. The store write made in ``test_mode`` reaches the SRAM (``read of 6b4 gives 7a10d8ee, expected 85ef2711``).
+   * - ``reset_sync.sv:20``, the port input of the core reset bypass stuck at 1
+     - The ``test_mode`` part of the register run. The core never enters reset in ``test_mode`` (``STATUS in a test_mode core reset reads 00000008``, and the ``EPOCH`` read answers OKAY).
+
+Each of the three fails its own part in the second draw's mutant check. In a copy of the bench built against that draw's netlist, each fails that part and no other run, and the parts were seen to fail there before they were kept.
 
 Survivors
 ~~~~~~~~~
@@ -275,22 +304,38 @@ Each survivor of the default draw below was checked on the RTL as it stands and 
 - ``deconv_filter.sv:446``, bit 2 of ``hold_count`` inverted where it enters the decrement, which becomes ``(hold_count ^ 4) - 1``. The count is cleared by the reset, is loaded with 8 only (``L`` for a full block, and 256 - 31 * 8 = 8 for the last one), and is read only as ``hold_count != 0`` in ``hold_advance``. From 8 the mutated count runs 8, 11, 14, 9, 12, 7, 2, 5, 0. It is non-zero for exactly the same 8 advances as the RTL's 8, 7 and so on down to 0, and it then stays at 0 because no advance happens at 0. A load in mid-count restarts both at 8. The zero test therefore gives the same sequence for every input, and no port can differ. Simulated: all eleven runs agree at the ports with and without the mutant, and so does the core reset run from a random start (seed 2).
 - ``deconv_filter.sv:317``, bit 4 of ``fetched_high`` inverted at the flop output. The flop holds its value through a multiplexer that reads this same output, so the stored bit flips at every lane clock edge without a fetch, and the reader sees it inverted once more. The odd sample is therefore right in the cycle after the first hold edge and wrong one cycle later. Within a window pass a ring word arrives in every other cycle, across block and window boundaries alike, because a block has an even length of 32 cycles, and every odd sample that enters a sum is read exactly one hold edge after its load. The register is read later only before the first word of a window that starts from an idle filter, where the block load at block cycle 5 overwrites the samples, and after the last word of a pass, where no sum that reaches the hold chain takes them. Simulated: all eleven runs agree at the ports with and without the mutant, and so does the core reset run from a random start (seed 2). A local copy of the RTL that replaces every odd sample read away from its first hold edge by a random 13-bit value (7 to 124 such reads per run) passes all eleven runs, so none of those reads reaches a record.
 
-The second draw leaves these survivors. It was not run again with the parts added for the default draw.
+The default draw's mutant check on this bench leaves the same three survivors. They were not simulated again with the parts added since.
 
-- ``trigger_control.sv:270``, the channel 3 older-slot register stuck at 1 whenever no trigger is accepted. It should reverse two channel 3 windows that complete in the same word, but the channel 3 part of the rings run passes with it on. The cause is not found yet.
-- ``adc_input.sv:30``, the ``trig_in`` delay line without reset. It changes only a ``trig_in`` edge in the first words after a core reset, which the bench treats as uncertain. A run that holds ``trig_in`` through a core reset release is still to be written.
-- ``coef_store.sv:79``, the idle state taken for the waiting state in the overdue test. The age counter is cleared in the idle state, so this can only delay one template word by a cycle after an access that was overdue, and no record changes. It was simulated with the mutant on and every run passes.
-- ``clock_gate.sv:10``, the clock of one template word register inverted. The register then takes the same stable word half a cycle earlier. This was examined on the RTL only.
-- ``sram_2p_256x32.sv:23``, read port B of the channel 2 ring enabled in every cycle. The extra reads are never used by the filter. This was examined on the RTL only.
-- ``sram_1p_256x32.sv:16`` and ``reset_sync.sv:20``, the coefficient store SRAM select and the core reset bypass, which differ only in ``test_mode``. The bench holds ``test_mode`` at 0.
-- ``unfolder.sv:267``, bit 1 of the unfolder's last read word (``read_final_word``) stuck at 1 at one input of its load. It is new in the draw on the current RTL and has not been examined yet.
+The second draw leaves five survivors on this bench. Each was simulated in the same way, with the copy of the bench and the port hash built against the second draw's netlist. Every run of the bench was compared from all ones, and the workload, the three reset runs and the register run also from random starts with seeds 2 and 3. The hash was seen to differ on each of the three mutants above in the run that catches it. Five more runs, which are not part of the bench, were added to that copy to reach the conditions that the reasons depend on:
 
-With 22 of 30 the second draw is below the bar of 26.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - ``probe2``
+     - All four channels with the single-tap kernel ``h[0] = 4096`` (``S = 12``) and the single-tap template at ``D = 0``, three rounds of four windows with up to 24 photoelectrons each, placed so that nearly every template span covers five segments and ends on an even one, and ``STATUS`` read back to back while the windows are processed
+   * - ``probe3``
+     - Settle 0 and ``trig_in`` on all four channels, and 13 core resets with a ``trig_in`` edge at each of 13 consecutive words around the first word after the release, then 13 more with ``trig_in`` high from the assertion of the reset up to each of those words
+   * - ``probe4``
+     - Four rounds of windows with six photoelectrons on every channel, with 400 store reads and 133 store writes back to back while each round unfolds, so that AXI accesses meet template loads
+   * - ``probe5``
+     - Four windows like those of ``probe2``, filtered and unfolded while ``test_mode`` is high
+   * - ``probe6``
+     - Steps of 12 windows like those of ``probe2``, with ``hit_ready`` low until the hit FIFO stops the unfolder and then high from a word that moves by 16 words from one step to the next, 256 steps in all, so that the unfolder runs late against the following filter pass
+
+- ``adc_input.sv:30``, the ``trig_in`` delay line without reset. The delay line and the previous ``trig_in`` level in the trigger logic both reset high, so that a ``trig_in`` held through a reset is no edge at the first word. The edge test of every later word compares two levels sampled after the release, which the reset values never reach. Without the reset, the previous level seen at the first word is the one sampled in the last cycle of the reset, so ``trig_in`` low in the reset and high at the first word becomes an edge there. The first word after a core reset is an acquire word for every enabled channel, and a channel is not settled in an acquire word, so that edge is ignored by the RTL and the mutant alike. In ``test_mode`` the reset comes straight from its port, but the delay line, the capture stages and the first word all count from the same release. Simulated: every run and ``probe3`` agree at the ports.
+- ``coef_store.sv:79``, the idle state taken for the waiting state in the overdue test, which then also applies ``axi_age >= 24`` in the idle state. The age is cleared in every idle cycle and counts only while an access waits, so it can be 24 or more in the idle state only in the first idle cycle after an overdue access. The test acts only while a store request is present, and that cycle cannot have one. The done state is left on the first ``clk_core`` edge that sees the request low. The request comes from a ``clk_cfg`` flop, so it falls just after a ``clk_cfg`` edge and is first seen low on the ``clk_core`` edge before the next one. The first idle cycle ends on that next ``clk_cfg`` edge, before a new request can have risen. A configuration reset holds the request low for 16 ``clk_cfg`` cycles, and a core reset clears the age. The mutant therefore serves every access in the same cycle as the RTL, as long as ``clk_cfg`` rises with every other rising edge of ``clk_core``, as the specification requires. Simulated: every run and ``probe4`` agree at the ports.
+- ``clock_gate.sv:10``, the clock of the gate cell of template word 4 in the unfolder inverted. The cell's latch then follows the enable while ``clk_core`` is high, and the gated clock rises on the falling edge of the same cycle. The word register therefore takes the output register of the store, which changes only on rising edges, half a cycle before the RTL takes the same value. The template words are read only by the iterations, which start after the last template word has been taken, so no read falls into that half cycle. With ``scan_en`` high every gate is open, and the register would take every store word half a cycle early. The specification gives no result for ``scan_en`` high outside shift mode, and the sign-off configuration holds it at 0. Simulated: every run and ``probe2`` agree at the ports.
+- ``sram_2p_256x32.sv:23``, read port B of the channel 2 ring enabled in every cycle, also in ``test_mode``. The filter takes a ring word three cycles after it asked that ring for it, and only in a cycle that its fetch pipeline marks as due and inside the window. The RTL makes that read too, at the same address. The extra reads change the macro output only in cycles whose word nothing takes, and in the kit's model a read never changes the array. In ``test_mode`` the mutant reads ring 2 while the RTL holds it disabled, but the filter then writes its results into the work buffers, which ``test_mode`` holds disabled as well. Simulated: every run, ``probe2`` and ``probe5`` agree at the ports.
+- ``unfolder.sv:267``, bit 1 of the last word that an iteration reads (``read_final_word``) stuck at 1 in every cycle after it was loaded. When the template span ends on an even segment, the iteration reads one segment more. That segment lies past the span (template offsets of 32 and more), so its correction is 0, its words are written back as they were read, and its maximum is loaded again with the value it holds, in step 1 of the next iteration, after peak selection has read the maxima. Records and their order therefore do not change. The two extra write-backs keep port B of the work buffer busy in 12 of the 18 steps of an iteration instead of 10, and a filter write that meets them waits up to two cycles longer. With ``hit_ready`` high the unfolder has finished a window long before the filter ends the next one, so the delay never reaches a port: every run, ``probe2`` and ``probe5`` agree at the ports. It reaches the ports when the hit FIFO holds the unfolder back until it iterates while the filter writes the last words of the next window. In ``probe6`` 2 of the 256 steps differ. In one the next header and its 24 records leave one cycle later, and in the other a ``STATUS`` read sees the filter busy bit one cycle longer (``000c000e`` against ``000c000c``). The specification does not fix either to the cycle, so no check written from it can see this mutant. It stays open. In ``probe5`` every window stops at its first stop test, so iterations in ``test_mode``, where the work buffers return a stale word, were not reached.
+
+With 25 of 30 the second draw is still below the bar of 26.
 
 Not checked
 -----------
 
-The bench does not exercise scan shift or ``test_mode``, the 48-bit time base beyond 32 bits (``TIME_HIGH`` is seen at 0 and, in the cycles before the first word after a core reset, at ``FFFF``), the wrap of the 22-bit header time, or unaligned AXI addresses. The exact word on which an enable, a disable or a reset release acts is checked only within the ranges above.
+The bench does not exercise scan shift, ``test_mode`` beyond a core reset and a store write, the 48-bit time base beyond 32 bits (``TIME_HIGH`` is seen at 0 and, in the cycles before the first word after a core reset, at ``FFFF``), the wrap of the 22-bit header time, or unaligned AXI addresses. The exact word on which an enable, a disable or a reset release acts is checked only within the ranges above.
 
 Segment maxima that differ in their lowest bits are placed on purpose only in the last argmax group, with segment 29 against segments 30 and 31. A fault in the low bits of the other groups' comparators, or of the second stage that compares the eight group winners, is caught only if some window happens to hold maxima that close.
 
