@@ -306,7 +306,7 @@ The tree builder makes each clock's tree with clusters of at most 8 sinks and 50
 - The delay buffers that serve only SRAM clock pins are taken out until those pins lead the registers' mean arrival by up to 0.5 ns. The early SRAM clock gives the read path its margin and takes 0.5 ns off the 1.3 ns that each SRAM input must hold after the launching register's edge (1.09 ns of ``DIN`` hold, 0.18 ns of derate on the split and 0.04 ns of uncertainty). A branch whose padding also serves registers keeps it.
 - The clk_core tree, with its gates and SRAM branches, comes out about 0.9 ns deeper than the small clk_cfg tree, which would leave every clk_cfg to clk_core path short of hold by that much. A chain of the tree's own buffer (``sg13g2_buf_16``) between the ``clk_cfg`` port and its tree delays clk_cfg until the two clocks' mean register arrivals agree within 50 ps. The chain has the same cells as the tree, so it follows it across corners.
 
-The skew target for clk_core's registers is 0.85 ns at the slow corner. With a trunk buffer every 300 um the tree builder gave 0.83 ns on the RTL-freeze layout (insertion 2.48 to 3.31 ns), but 0.905 ns on the release layout (insertion 1.911 to 2.815 ns, mean 2.429 ns, in the release run of ``runs/``), so the tree misses the target by 0.055 ns. Setup and hold are met with that skew, and the clock report prints the target beside the measured figure. Most of the skew lies between the free branches and those behind the filter and unfolder clock gates, which the builder balances coarsely. A trunk buffer every 150 um gave 1.37 ns on the same placement, with 0.7 ns more insertion. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics, and the hold buffers that the skew costs stay far below their cap. Bringing the tree back to the target is open work.
+The skew target for clk_core's registers is 0.85 ns at the slow corner. With a trunk buffer every 300 um the tree builder gave 0.83 ns on the RTL-freeze layout (insertion 2.48 to 3.31 ns), but 0.905 ns on the release layout (insertion 1.911 to 2.815 ns, mean 2.429 ns, in the release run of ``runs/``), so the tree misses the target by 0.055 ns. Setup and hold are met with that skew, and the clock report prints the target beside the measured figure. Most of the skew lies between the free branches and those behind the filter and unfolder clock gates, which the builder balances coarsely. A trunk buffer every 150 um gave 1.37 ns on the same placement, with 0.7 ns more insertion. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics, and the hold buffers that the skew costs stay far below their cap. Bringing the tree back to the target is open work. A trial that delayed the early clock gate branches and moved the SRAM pin registers to their pin edge reached 0.849 ns, but its ECO revision missed hold and transition once routed, and the base is frozen under the ECO, so the trial was not adopted (``runs/``, run 18).
 
 Every estimate from placement on uses the sign-off corners' wire capacitance (``flow/layer_rc.tcl``: 1.12 times nominal at the slow corner, 0.88 at the fast one). A tenth of the longer nets still route to twice their estimate, so a repair stage after detailed routing extracts the layout, repairs slew, load, setup and hold against it, and routes the changed nets again. SRAM outputs that reach more than 150 um from their pins are driven through a buffer at the pin, since an extracted read-data wire can exceed the macro's 64 fF output limit.
 

@@ -109,7 +109,7 @@ Every run checks every record against the scoreboard. The AXI readies ``axi_brea
 Results
 -------
 
-All eleven runs pass on the RTL as it stands in ``tb/run_bench.sh``, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's windows, records and CPU time alone, without the build, from the default draw's mutant check on this bench (``build/signoff/default`` below), which runs the bench on the netlist that it simulates for its mutants, with no mutant switched on. The sign-off bench check of the same run reports 3.9 s for all runs together, against the budget of 40 s. ``signoff run signoff/cutter_wdu.toml --only lock,design,bench,coverage -j 4 --out build/signoff/cov`` passes all four checks on this bench, with the bench check (74 s) alongside the coverage check (75 s), which finds 1136 of 1139 lines and 439 of 440 branches reached.
+All eleven runs pass on the RTL as it stands in ``tb/run_bench.sh``, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's windows, records and CPU time alone, without the build, from the default draw's mutant check on this bench (``build/signoff/default`` below), which runs the bench on the netlist that it simulates for its mutants, with no mutant switched on. The sign-off bench check of the same run reports 3.9 s for all runs together, against the budget of 40 s. ``signoff run signoff/cutter_wdu.toml --only lock,design,bench,coverage -j 4 --out build/signoff/cov`` passes all four checks on this bench, with the bench check (74 s) alongside the coverage check (75 s), which finds 1136 of 1139 lines and 439 of 440 branches reached. The sign-off command's gate-level check (``--only gatesim``) passes with this bench on the synthesized and final netlists of release 1.1, 22 of 22 items for the base revision (170 s) and for the ECO revision (164 s).
 
 .. list-table::
    :header-rows: 1

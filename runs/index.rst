@@ -206,6 +206,60 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (router), 0 (kit deck, main rules and extra sets); density: notch windows and TM2.c
      - 1.154 mm2, 51.4%, 404 cells added or resized
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16 and 17.
+   * - `18 trial 1, gate branch delay on release 1.1's placement <18-tree.rst>`__
+     - global route, failed (GRT-0116 after repair)
+     - +0.012 after the tree
+     -
+     -
+     - 280 gcells over SRAMs
+     -
+     -
+
+   * - `18 trial 2, with SRAM pin registers at their pin edge <18-tree.rst>`__
+     - global route
+     - -0.073 (global route)
+     -
+     - -0.042 (global route)
+     - 0
+     -
+     - 381 hold buffers at global route
+
+   * - `18 run A, base revision <18-tree.rst>`__
+     - final, fill, sign-off: SIGNOFF FAIL (two pins over 1.2 ns)
+     - +0.174 (extracted)
+     - 0
+     - +0.168 slow, +0.077 fast, extracted
+     - 0
+     - 0 (router); density items as run 17
+     - 1.155 mm2, 1.94% hold buffers, skew 0.849 ns
+
+   * - `18 run A, ECO revision <18-tree.rst>`__
+     - ECO, final, sign-off: failed (hold, four pins over 0.75 ns)
+     - +0.173 (extracted)
+     - 0
+     - -0.018 slow, -0.007 fast, extracted (0.06 ns uncertainty)
+     -
+     -
+     - 421 cells added or resized
+
+   * - `18 run B, base revision <18-tree.rst>`__
+     - final, fill, sign-off: SIGNOFF OPEN (density items pending)
+     - +0.174 (extracted); +0.108 with grounded fill
+     - 0
+     - +0.168 slow, +0.077 fast, extracted
+     - 0
+     - 0 (router); density items as run 17
+     - 1.155 mm2, 1.94% hold buffers, skew 0.849 ns
+
+   * - `18 run B, ECO revision <18-tree.rst>`__
+     - ECO, final (stopped before sign-off)
+     - +0.172 (flow's routed timing)
+     - 0
+     - -0.022 slow, -0.014 fast, flow's routed timing (0.06 ns uncertainty)
+     -
+     -
+     - 413 cells added or resized
+
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17 and 18.
 
 RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15) and release 1.1 at commit ``8a351d6`` (run 17). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 17 for both revisions, which are run 15's to the last digit, and the sign-off command's record check compares later runs against them.

@@ -4,7 +4,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 ![Release 1.1, base revision: the eight SRAMs by name, the cells by kind, signal wires, and the notch at the northeast (runs/17)](runs/17-release-base.png)
 
-**Release 1.1** is commit `8a351d6`. One `make signoff` in a clean checkout, started at `b4debc4` and brought forward to `8a351d6` before the sign-off command first ran (those commits change only `signoff/pending`, run records and documents; runs/17), rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top and filled that too, and ran the sign-off command on both revisions and every project check. The sign-off command gives **SIGNOFF OPEN** for `cutter_wdu` and for `cutter_wdu_eco`: every check passes except the kit deck's density items listed in `signoff/pending`, so **neither revision is signed off**. Those items are TopMetal2's global density (TM2.c), which is the chip's layer and carries no fill of the block, and the 800 um density windows that reach into the notch, which the deck counts as empty (the project's own check of each window over the block's area passes instead). Every project check passes, including the final layout check of fill and local density on both revisions, timing with the fill extracted as grounded wires, and the scan shift on both netlists. The layout up to the final routing is that of release 1.0, cell for cell, and the figures below come from the release 1.1 run, whose record `runs/signoff.csv` holds.
+**Release 1.1** is commit `8a351d6`. One `make signoff` in a clean checkout, started at `b4debc4` and brought forward to `8a351d6` before the sign-off command first ran (those commits change only `signoff/pending`, run records and documents; runs/17), rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top and filled that too, and ran the sign-off command on both revisions and every project check. The sign-off command gives **SIGNOFF OPEN** for `cutter_wdu` and for `cutter_wdu_eco`: every check passes except the kit deck's density items listed in `signoff/pending`, so **neither revision is signed off**. Those items are TopMetal2's global density (TM2.c), which is the chip's layer and carries no fill of the block, and the 800 um density windows that reach into the notch, which the deck counts as empty (the project's own check of each window over the block's area passes instead). Every project check passes, including the final layout check of fill and local density on both revisions, timing with the fill extracted as grounded wires, and the scan shift on both netlists. The layout up to the final routing is that of release 1.0, cell for cell, and the figures below come from the release 1.1 run, whose record `runs/signoff.csv` holds. The commits after `8a351d6` change the testbench, the documents and the run records, and leave the flow and the RTL as released.
 
 **Release 1.0** was commit `06eb1b4` (runs/15): SIGNOFF PASS for both revisions, without fill and without the density rules. RTL freeze was declared at commit `acc903f`, and two RTL changes after freeze, each with its sign-off report as reason, are listed in runs/14. The ECO revision's 0.06 ns hold uncertainty and 0.75 ns transition limit stand in its mode constraints (`eco/`), which the slack and electrical checks judge, because a configuration cannot tighten the locked limits.
 
@@ -35,7 +35,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20; the three left cannot change a port (written reasons) | same RTL |
 | Scan shift, eight chains | every chain flushes | pass on the final netlist | pass on the final netlist |
 
-Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist; three more mutants caught and written reasons for the rest. Open: the kit deck's TM2.c and notch-window density items above, which stand in `signoff/pending` with their reasons; the clk_core register skew of 0.905 ns against the plan's 0.85 ns target (the clock report prints both, and timing is met with it); the second mutant draw (`--seed 2`) at 22 of 30, which was not run again. The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/17).
+Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist; three more mutants caught and written reasons for the rest. Open: the kit deck's TM2.c and notch-window density items above, which stand in `signoff/pending` with their reasons, and which the installed sign-off command (1.6d) found again, item for item, when its DRC was run once more on both release 1.1 layouts after the release; the clk_core register skew of 0.905 ns against the plan's 0.85 ns target (the clock report prints both, and timing is met with it). A trial that delayed the early clock gate branches and moved the SRAM pin registers to their pin edge reached 0.849 ns with its base revision at SIGNOFF OPEN on the density items alone, but its ECO revision missed hold on two SRAM data paths and transition on one net once routed. The base is frozen under the ECO, so the trial was not adopted (runs/18). The second mutant draw (`--seed 2`) catches 25 of 30 on the bench as it stands after release 1.1, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/17).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
