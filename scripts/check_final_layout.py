@@ -3,8 +3,10 @@
 # Reads the final GDS with KLayout and checks what the sign-off command does
 # not: no shape of any metal or via layer inside the northeast notch, fill
 # kept off TopMetal2, off the SRAMs and, on the device layers, off every
-# cell, the local density over the block's own area, and the TopMetal2 rule for wide parallel lines (TM2.bR: 5 um between
-# lines wider than 5 um that run side by side for over 50 um). The block
+# cell, the global density of each filled layer over the block's area and the
+# local density over the block's own part of each window, and the TopMetal2
+# rule for wide parallel lines (TM2.bR: 5 um between lines wider than 5 um
+# that run side by side for over 50 um). The block
 # draws no TopMetal2, so that rule is measured on whatever TopMetal2 the GDS
 # holds.
 # Run: klayout -zz -r scripts/check_final_layout.py -rd gds=FILE
@@ -108,6 +110,36 @@ if wide.count():
 else:
     print("check_final_layout: TM2.bR holds, no TopMetal2 line is wider than 5 um")
 
+# Global density of each filled layer over the block's area, with the kit
+# deck's layers (drawn, filler and, on Activ, mask datatypes, less the metal
+# slits) and its limit values. The kit's density rules are judged at chip
+# level; this holds the block's own share of them.
+global_checks = [("Activ", 1, (0, 20, 22), "AFil_g", "AFil_g1"),
+                 ("GatPoly", 5, (0, 22), "GFil_g", None),
+                 ("Metal1", 8, (0, 22), "M1_j", "M1_k")] + \
+                [(f"Metal{level}", number, (0, 22), "Mn_j", "Mn_k")
+                 for level, number in ((2, 10), (3, 30), (4, 50), (5, 67))] + \
+                [("TopMetal1", 126, (0, 22), "TM1_c", "TM1_d")]
+
+
+def check_global_density(values, boundary):
+    block_area = boundary.area()
+    for name, number, datatypes, low_key, high_key in global_checks:
+        if low_key not in values or (high_key and high_key not in values):
+            fail(f"no kit limit {low_key} or {high_key} for {name}")
+            continue
+        low = float(values[low_key])
+        high = float(values[high_key]) if high_key else 1.0
+        material = (region(number, datatypes).merged() - region(number, (24,)).merged()) & boundary
+        ratio = material.area() / block_area
+        if ratio < low or ratio > high:
+            fail(f"{name} global density {100 * ratio:.2f}% of the block's area, outside "
+                 f"{100 * low:.0f} to {100 * high:.0f}%")
+        else:
+            print(f"check_final_layout: {name} global density {100 * ratio:.2f}% of the block's area "
+                  f"(limits {100 * low:.0f} to {100 * high:.0f}%)")
+
+
 # Local density over the block's own part of each window. The kit deck's
 # windows count the notch as empty, so the three windows that reach into it
 # fail there whatever the block holds. The windows here follow the deck's
@@ -126,6 +158,7 @@ else:
     if boundary.is_empty():
         fail("no block boundary (prBoundary) in the GDS")
     else:
+        check_global_density(values, boundary)
         checks = [("Activ", 1, "AFil_g_w", "AFil_g2", "AFil_g3")] + \
                  [(f"Metal{level}", number, "MFil_h_w", "MFil_h", "MFil_k")
                   for level, number in enumerate((8, 10, 30, 50, 67), start=1)]

@@ -41,11 +41,12 @@ start = "$base/5_2_route.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "logic"]
 reason = "the ECO adds and resizes cells on data nets only, with the clock tree, pins and outline of the base"
 
-# The kit deck's main rules, as a release runs them at this size, and its
-# density rules on the filled GDS
+# The kit deck's main rules, as a release runs them at this size, on the
+# filled GDS. The density rules stay off (the default) for the reason given in
+# signoff/cutter_wdu.toml: they are judged at chip level, and the project's
+# final layout check holds the block's own part of every window.
 [decks]
 extra_rules = false
-density = true
 
 # memories
 [[macro]]

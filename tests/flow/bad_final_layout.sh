@@ -61,6 +61,10 @@ if fault == "metal4_fill_on_sram":
     top.shapes(layout.layer(50, 22)).insert(kdb.Box(sram.bbox().center(), sram.bbox().center()).enlarged(um(1.0)))
 if fault == "no_metal3_fill":
     layout.clear_layer(layout.layer(30, 22))
+if fault == "no_activ_fill":
+    layout.clear_layer(layout.layer(1, 22))
+if fault == "no_topmetal1_fill":
+    layout.clear_layer(layout.layer(126, 22))
 if fault == "topmetal2_pair":
     top.shapes(layout.layer(134, 0)).insert(kdb.Box(um(100), um(100), um(106), um(200)))
     top.shapes(layout.layer(134, 0)).insert(kdb.Box(um(109), um(100), um(115), um(200)))
@@ -78,6 +82,9 @@ expect fail "Activ fill shapes touch a cell outline" "$(break_copy activ_fill_on
 expect fail "Metal4 fill shapes touch an SRAM" "$(break_copy metal4_fill_on_sram)" metal4_fill_on_sram
 expect fail "TopMetal2 pairs closer than 5 um" "$(break_copy topmetal2_pair)" topmetal2_pair
 expect fail "Metal3 covers .* of the block" "$(break_copy no_metal3_fill)" no_metal3_fill
+expect fail "Metal3 global density" "$work/no_metal3_fill.gds" no_metal3_fill_global
+expect fail "Activ global density" "$(break_copy no_activ_fill)" no_activ_fill
+expect fail "TopMetal1 global density" "$(break_copy no_topmetal1_fill)" no_topmetal1_fill
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
