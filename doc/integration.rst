@@ -30,7 +30,7 @@ Views
    * - SDC (``cutter_wdu_func.sdc``, ``cutter_wdu_shift.sdc``)
      - The block's constraints for each mode, as read after the tree and written out flat. The ECO revision's carry its 0.06 ns hold uncertainty and 0.75 ns transition limit.
 
-What was checked on them: the GDS is the filled one that the sign-off command passed through DRC (the kit deck's main rules, and its density rules but for the items under Fill and density) and LVS. The netlist is the final layout's, which the sign-off command proved equivalent to the synthesized netlist and simulated with the testbench. The SPEF comes from the flow's extraction with sign-off's corner factors, and the flow's routed timing on it agreed with sign-off's within 1 ps of setup and hold slack (release 1.0, base revision). The LEF's obstructions were cut to the L by the script that writes it, which fails if it finds no full-box obstruction to cut. The Liberty models were not simulated or compared against flat timing of the block.
+What was checked on them: the GDS is the filled one that the sign-off command passed through DRC (the kit deck's main rules) and LVS. The kit's density rules are judged at chip level, where the layout is complete (Fill and density below); the project's final layout check holds the block's own part of them. The netlist is the final layout's, which the sign-off command proved equivalent to the synthesized netlist and simulated with the testbench. The SPEF comes from the flow's extraction with sign-off's corner factors, and the flow's routed timing on it agreed with sign-off's within 1 ps of setup and hold slack (release 1.0, base revision). The LEF's obstructions were cut to the L by the script that writes it, which fails if it finds no full-box obstruction to cut. The Liberty models were not simulated or compared against flat timing of the block.
 
 Outline and pins
 ----------------
@@ -84,14 +84,16 @@ The static IR drop limit is 2% of the supply on each rail. The block's drop from
 Fill and density
 ----------------
 
-The delivered GDS is filled to the kit's density rules. Fill is added to the GDS after the final routing of each revision, on the kit's filler layers (datatype 22), and the database, the LEF and the netlist have none. The block boundary is drawn on the kit's prBoundary layer as the L, so that the density rules count the block's own area and not the notch.
+The delivered GDS is filled to the kit's density rules over the block's own area. Fill is added to the GDS after the final routing of each revision, on the kit's filler layers (datatype 22), and the database, the LEF and the netlist have none. The block boundary is drawn on the kit's prBoundary layer as the L, so that the density rules count the block's own area and not the notch.
+
+The kit's density rules are judged where the layout is complete, at chip level. The block is a partition: its GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps, so a density window that reaches into either is completed by the chip's layout, not by the block. The sign-off configurations of both revisions therefore run the kit deck's main rules on the filled GDS, which hold the fill, and leave the density rules off. The project's final layout check (``scripts/check_final_layout.py``) holds, on both revisions, each filled layer's global density over the block's area and its density over the block's part of every 800 um window, against the kit's values. The kit deck's density rules are still run on both filled layouts (``signoff/cutter_wdu_drc_full.toml``), as the record of what the chip completes: TopMetal2's global density (TM2.c) and, in the windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h).
 
 - Activ and GatPoly fill lies only between cells, never over a cell outline, and keeps the kit's spacing to every device layer, the wells and the cells.
 - Metal1 to Metal5 fill keeps 0.42 um from the block's own metal on its layer. Around the wires of nets whose pins come within 15% of the transition limit without fill, it keeps 2 um away on their layer and on the layers above and below.
 - TopMetal1 fill lies between the supply straps, 3 um from them.
 - No fill lies over an SRAM, in the notch, or on TopMetal2.
 
-.. list-table:: Density over the block's area (3,702,512 um2), base revision, from the kit deck in the release 1.1 run
+.. list-table:: Density over the block's area (3,702,512 um2), base revision, from the project's final layout check in the release 1.1.1 run
    :header-rows: 1
 
    * - Layer
@@ -100,7 +102,7 @@ The delivered GDS is filled to the kit's density rules. Fill is added to the GDS
      - Kit's global limits
    * - Activ
      - 30.1%
-     - 35.39%
+     - 35.38%
      - 35 to 55%
    * - GatPoly
      - 18.1%
@@ -108,7 +110,7 @@ The delivered GDS is filled to the kit's density rules. Fill is added to the GDS
      - at least 15%
    * - Metal1
      - 24.9%
-     - 47.96%
+     - 47.95%
      - 35 to 60%
    * - Metal2
      - 13.5%

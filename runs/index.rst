@@ -260,6 +260,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      -
      - 413 cells added or resized
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17 and 18.
+   * - `19, base revision <19-release.rst>`__
+     - release 1.1.1: full flow, fill, sign-off: SIGNOFF PASS
+     - +0.246 (extracted)
+     - 0
+     - +0.151 slow, +0.053 fast, extracted
+     - 0
+     - 0 (kit deck, main rules); density at chip level
+     - 1.150 mm2, 1.69% hold buffers, 97.64 mW
 
-RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15) and release 1.1 at commit ``8a351d6`` (run 17). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 17 for both revisions, which are run 15's to the last digit, and the sign-off command's record check compares later runs against them.
+   * - `19, ECO revision <19-release.rst>`__
+     - release 1.1.1: ECO, fill, sign-off: SIGNOFF PASS
+     - +0.284 (extracted)
+     - 0
+     - +0.042 fast, extracted (0.06 ns uncertainty)
+     - 0
+     - 0 (kit deck, main rules); density at chip level
+     - 404 cells added or resized, 97.65 mW
+
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18 and 19.
+
+RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15) release 1.1 at commit ``8a351d6`` (run 17) and release 1.1.1 at commit ``a739a7b`` (run 19). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 19 for both revisions, which are runs 15's and 17's to the last digit, and the sign-off command's record check compares later runs against them.
