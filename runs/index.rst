@@ -280,4 +280,4 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
 
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18 and 19.
 
-RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15) release 1.1 at commit ``8a351d6`` (run 17) and release 1.1.1 at commit ``a739a7b`` (run 19). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 19 for both revisions, which are runs 15's and 17's to the last digit, and the sign-off command's record check compares later runs against them.
+RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17) and release 1.1.1 at commit ``a739a7b`` (run 19). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 19 for both revisions, which are runs 15's and 17's to the last digit, and the sign-off command's record check compares later runs against them.
