@@ -278,6 +278,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (kit deck, main rules); density at chip level
      - 404 cells added or resized, 97.65 mW
 
+   * - `20, trials 1 to 9 <20-clock-power.rst>`__
+     - clock tree trials from release 1.1's placement, to the tree stage and global route
+     - +0.058 at global route (trial 9)
+     - 0
+     - -0.055 at global route (trial 9), closed by the routed repair
+     -
+     -
+     - clock network 22.47 mW calibrated estimate (trial 9), against 48.94 mW
+
+   * - `20, first full run, base revision <20-clock-power.rst>`__
+     - full flow, fill, sign-off: SIGNOFF FAIL (six tree buffers over a fanout of 8); final layout check failed (Activ 34.92%)
+     - +0.234 (extracted)
+     - 0
+     - +0.057 fast, extracted
+     - 0
+     - 0 (kit deck, main rules)
+     - 70.77 mW, clock network 22.29 mW
+
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18 and 19.
 
 RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17) and release 1.1.1 at commit ``a739a7b`` (run 19). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 19 for both revisions, which are runs 15's and 17's to the last digit, and the sign-off command's record check compares later runs against them.
