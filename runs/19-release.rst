@@ -62,7 +62,17 @@ Setup +0.284 ns, hold +0.042 ns at the fast corner with the ECO's 0.06 ns uncert
 The full deck's record
 ----------------------
 
-``signoff run signoff/cutter_wdu_drc_full.toml --only drc`` was started on the base revision's filled GDS when the base had passed, and on the ECO revision's when the run had ended, each at low priority in its own output folder. DRCFULLRESULT
+``signoff run signoff/cutter_wdu_drc_full.toml --only drc`` was started on the base revision's filled GDS when the base had passed, and on the ECO revision's when the run had ended, each at low priority in its own output folder. On the base revision it took 2 h 17 min (8,242 s) and ended OPEN, every failing item on the rows of ``signoff/pending`` that name this configuration:
+
+.. code-block:: none
+
+   OPEN  drc          3 of 10 items passed, 8242 s
+         fail rule/AFil.g2: 3 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+         fail rule/M1Fil.h: 3 of ... M2Fil.h: 4 of ... M3Fil.h, M4Fil.h, M5Fil.h: 3 of ...
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+   SIGNOFF PARTIAL cutter_wdu_drc_full (not signed off): 0 passed; open: drc
+
+The kit deck's main rules and its six extra rule sets found no marker, and the density items are those of release 1.1, window for window: the three or four 800 um windows that reach into the notch on each of Activ and Metal1 to Metal5, and TopMetal2's global density. They are what the chip's layout completes. ECODRCFULL
 
 The final layout check's global density was seen to fail on broken copies of the release 1.1 base GDS (``tests/flow/bad_final_layout.sh``, 11 of 11 as expected):
 
