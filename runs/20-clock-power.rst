@@ -200,7 +200,79 @@ Two changes followed, and a second clean run was started from them:
 - ``flow/post_cts.tcl`` splits every tree buffer that drives more than eight loads into copies on the same input net, one for each group of at most eight loads sorted by x, each at its group's centre. On trial 9's placement this split six buffers and left no clock net over a fanout of 8, with register skew 0.684 ns, mean insertion 2.670 ns, SRAM lead 0.387 ns and 22.37 mW (calibrated) at the tree stage. The register bank trees' skew on clk_cfg rose from 0.464 to 0.820 ns there, since each copy hangs on the gate's output net.
 - ``flow/fill.py`` places the Activ fill as 5 um squares 0.6 um apart, which the kit deck's AFil.b (0.42 um, ``sg13g2_maximal.drc``) allows; the rule table's AFil_b of 1.0 um is not what the deck checks. Of nine grid offsets it takes the one that places the most fill. On the first full run's final layout this gave 35.76% Activ, the final layout check passed, the sign-off command's DRC passed (main rules, 718 s), and a KLayout script with the deck's three Activ filler rules (AFil.a, AFil.a1, AFil.b) found nothing on it; the same script flagged a copy with two squares 0.3 um apart and one square 6 um wide.
 
+Second full run
+---------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of commit ``d6da30e`` (the tree with the split) with an empty ``build/``, brought forward to ``727b929`` (the Activ fill) before its fill stage ran. The sign-off command passed the base revision, and the clock report met every target of the tree:
+
+.. code-block:: none
+
+   SIGNOFF PASS cutter_wdu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clock_report: worst clk_core registers  7189 pins, insertion 2.020 to 2.811 ns, mean 2.327 ns, skew 0.792 ns, plan's target 0.850 ns met, mean against release 1.1.1's 2.429 ns: -0.102 ns
+   clock_report: worst clk_core macros       15 pins, insertion 1.910 to 2.215 ns, mean 2.019 ns, skew 0.305 ns, SRAM lead on the registers' mean 0.307 ns, plan's up to 0.500 ns kept
+   clock_report: worst clk_cfg  registers   597 pins, insertion 2.037 to 2.581 ns, mean 2.349 ns, skew 0.544 ns
+   hold_buffers: 1325 hold buffers, 21593 um2 of 1099849 um2 cell area, 1.96% (cap 8.0%)
+   check_final_layout: Activ global density 35.75% of the block's area (limits 35 to 55%)
+
+.. list-table:: Base revision, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1.1 (run 19)
+     - Second full run
+   * - Power on the workload
+     - at most 85.0 mW
+     - 97.64 mW
+     - 70.65 mW
+   * - Clock network power
+     - at most 34.0 mW
+     - 48.94 mW
+     - 22.20 mW
+   * - clk_core register skew, slow, extracted
+     - at most 0.85 ns
+     - 0.905 ns
+     - 0.792 ns
+   * - Mean register insertion, slow, extracted
+     - below 2.429 ns
+     - 2.429 ns
+     - 2.327 ns
+   * - SRAM clock lead on the registers' mean
+     - up to 0.5 ns
+     - 0.342 ns
+     - 0.307 ns
+   * - Setup, slow corner
+     - met
+     - +0.246 ns
+     - +0.207 ns
+   * - Hold, fast corner
+     - met
+     - +0.053 ns
+     - +0.036 ns
+   * - Clock-pin slew at typical
+     - 150 ps
+     - 72.6 ps
+     - 63.2 ps
+   * - Port registers from the mean arrival
+     - 500 ps
+     - 185 ps
+     - 257 ps
+   * - Static IR drop
+     - 2%
+     - 0.24%
+     - 0.12%
+   * - Hold buffers
+     - at most 8%
+     - 1.69%
+     - 1.96%
+
+The calibrated estimate of trial 9 at global route (22.47 mW of clock network, about 71.1 mW in all) came within 1.3% and 0.7% of these.
+
+One project check failed: the timing with the fill extracted as grounded wires found three pins of one data net at 1.291 to 1.297 ns at the slow corner, against 1.2 ns, in both modes; without fill they are at 0.918 ns. The fill keeps 2 um clear of the nets within 15% of the transition limit, and at 15% it kept none clear on this layout. Run again on this layout with the margin at 30% (52 nets kept clear), the fill timing passed (setup +0.146 ns, hold +0.029 ns at the fast corner, no transition miss), and the fill stage now takes 30% (``flow/fill_nets.tcl``). A release needs a clean run with that change.
+
+With the base's figures, the ``[[goal]]`` bounds were set in ``signoff/cutter_wdu.toml`` at 22.64 mW of clock network and 72.06 mW in all (the figures plus 2%), and ``signoff run --only power,goals`` on this layout passed both (22.196 and 70.65 mW).
+
 Status
 ------
 
-The second clean run was still running when this record was written into the release 1.1.1 tree. The flow of trials 9 and the first full run, with both changes, is kept as ``runs/20-tree.diff`` against the release 1.1.1 flow; the flow in this tree is release 1.1.1's.
+Release 1.1.1 stays the delivered state. The candidate's base revision passed sign-off in the second full run with every target of the tree met, but that run is not a release: the fill timing check failed on it, and its fix (the 30% fill margin) and the power goals came after it. The ECO revision of the second full run was still being built when this record was written. The candidate's changes against the release 1.1.1 tree are kept as ``runs/20-tree.diff`` (``git apply runs/20-tree.diff``); release 1.2 needs one clean ``make signoff`` of that tree with both revisions at SIGNOFF PASS and every project check passing, and then the full deck on both filled layouts.
