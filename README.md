@@ -4,7 +4,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 ![Release 1.1.1, base revision, the layout of release 1.1: the eight SRAMs by name, the cells by kind, signal wires, and the notch at the northeast (runs/17)](runs/17-release-base.png)
 
-**Release 1.1.1** is commit `a739a7b`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top and filled that too, and ran the sign-off command on both revisions and every project check (runs/19). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h); `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/19). The layout is release 1.1's, cell for cell, and the figures below come from the release 1.1.1 run, whose record `runs/signoff.csv` holds. The commits after `a739a7b` change the documents and the run records, and leave the flow, the constraints, the sign-off configurations and the RTL as released.
+**Release 1.1.1** is commit `a739a7b`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top and filled that too, and ran the sign-off command on both revisions and every project check (runs/19). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h); `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/19). The layout is release 1.1's, cell for cell, and the figures below come from the release 1.1.1 run, whose record `runs/signoff.csv` holds. The commits after `a739a7b` change the documents and the run records and add the clock power estimate scripts (`scripts/power`, which no make target runs), and leave the flow, the constraints, the sign-off configurations and the RTL as released.
 
 **Release 1.1** was commit `8a351d6` (runs/17): the same layout, SIGNOFF OPEN for both revisions on the kit deck's density items alone.
 
