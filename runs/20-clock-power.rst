@@ -268,7 +268,7 @@ Second full run
 
 The calibrated estimate of trial 9 at global route (22.47 mW of clock network, about 71.1 mW in all) came within 1.3% and 0.7% of these.
 
-One project check failed: the timing with the fill extracted as grounded wires found three pins of one data net at 1.291 to 1.297 ns at the slow corner, against 1.2 ns, in both modes; without fill they are at 0.918 ns. The fill keeps 2 um clear of the nets within 15% of the transition limit, and at 15% it kept none clear on this layout. Run again on this layout with the margin at 30% (52 nets kept clear), the fill timing passed (setup +0.146 ns, hold +0.029 ns at the fast corner, no transition miss), and the fill stage now takes 30% (``flow/fill_nets.tcl``). A release needs a clean run with that change.
+One project check failed: the timing with the fill extracted as grounded wires found three pins of one data net at 1.291 to 1.297 ns at the slow corner, against 1.2 ns, in both modes; without fill they are at 0.918 ns. The fill keeps 2 um clear of the nets within 15% of the transition limit, and at 15% it kept none clear on this layout. Run again on this layout with the margin at 30% (52 nets kept clear), the fill timing passed (setup +0.146 ns, hold +0.029 ns at the fast corner, no transition miss) and so did the final layout check (Metal1 to Metal5 at least 40.6% of the block's area, and at least 28.3% of the block's part of every window); the kit deck was not run on that fill. The fill stage now takes 30% (``flow/fill_nets.tcl``). A release needs a clean run with that change.
 
 With the base's figures, the ``[[goal]]`` bounds were set in ``signoff/cutter_wdu.toml`` at 22.64 mW of clock network and 72.06 mW in all (the figures plus 2%), and ``signoff run --only power,goals`` on this layout passed both (22.196 and 70.65 mW).
 
