@@ -72,7 +72,9 @@ The full deck's record
          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
    SIGNOFF PARTIAL cutter_wdu_drc_full (not signed off): 0 passed; open: drc
 
-The kit deck's main rules and its six extra rule sets found no marker, and the density items are those of release 1.1, window for window: the three or four 800 um windows that reach into the notch on each of Activ and Metal1 to Metal5, and TopMetal2's global density. They are what the chip's layout completes. ECODRCFULL
+The kit deck's main rules and its six extra rule sets found no marker, and the density items are those of release 1.1, window for window: the three or four 800 um windows that reach into the notch on each of Activ and Metal1 to Metal5, and TopMetal2's global density. They are what the chip's layout completes.
+
+On the ECO revision it took 2 h 22 min (8,527 s) and ended OPEN on the same rows: AFil.g2 and Metal1, Metal4 and Metal5 in three windows each, Metal2 and Metal3 in four, and TM2.c, as in release 1.1. The main rules and the six extra rule sets found no marker there either.
 
 The final layout check's global density was seen to fail on broken copies of the release 1.1 base GDS (``tests/flow/bad_final_layout.sh``, 11 of 11 as expected):
 

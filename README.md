@@ -25,7 +25,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 | Routing, antennas, LVS, DRC (kit deck, main rules) | clean | clean | clean |
 | Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 35.4%, GatPoly 18.2%, Metal1 to Metal5 40.1 to 48.0%, TopMetal1 31.4%; every 800 um window at least 32.7% Activ and 28.3% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 35.4%, Metal1 to Metal5 40.1 to 48.0%; lowest window 28.1% metal; the same items left to the chip |
 | Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.079 ns at slow, hold +0.071 ns at fast, no transition miss | setup +0.203 ns at slow, hold +0.050 ns at fast, no pin over 0.75 ns |
-| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | main rules and all six extra rule sets 0 markers, 2 h 17 min; density items left to the chip as listed in `signoff/pending` (runs/19) | running after the release run (runs/19) |
+| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | main rules and all six extra rule sets 0 markers, 2 h 17 min; density items left to the chip as listed in `signoff/pending` (runs/19) | the same, 2 h 22 min; Metal3 fails in four notch windows here (runs/19) |
 | Outline | L, notch 30% x 40% at the northeast, at most 4,207,400 um2 | 2,180 x 1,930 um (4,207,400 um2), notch 654 x 772 um, nothing in it | frozen to the base |
 | Utilization | 53% | 51.3% | 51.4% |
 | Pin sides | ADC south; hit, trigger, sync west; AXI north | as specified, none on the notch or east edges | frozen to the base |
