@@ -270,9 +270,23 @@ The calibrated estimate of trial 9 at global route (22.47 mW of clock network, a
 
 One project check failed: the timing with the fill extracted as grounded wires found three pins of one data net at 1.291 to 1.297 ns at the slow corner, against 1.2 ns, in both modes; without fill they are at 0.918 ns. The fill keeps 2 um clear of the nets within 15% of the transition limit, and at 15% it kept none clear on this layout. Run again on this layout with the margin at 30% (52 nets kept clear), the fill timing passed (setup +0.146 ns, hold +0.029 ns at the fast corner, no transition miss) and so did the final layout check (Metal1 to Metal5 at least 40.6% of the block's area, and at least 28.3% of the block's part of every window); the kit deck was not run on that fill. The fill stage now takes 30% (``flow/fill_nets.tcl``). A release needs a clean run with that change.
 
+The ECO on that base, with its second round on its own routed layout, also passed the sign-off command:
+
+.. code-block:: none
+
+   eco: 183 cells added, 206 resized, 91 of the base's cells moved     (first round, placement estimates)
+   eco: 11 cells added, 10 resized, 2 of the base's cells moved        (round on the routed layout)
+   eco_count: 194 added, 215 resized, 0 removed, 0.57% of the basis (limit 3.00%)
+   eco_count: 92 moved, 0.13% of the basis (limit 2.00%)
+   eco_count: hold cells 2.21% of 1103438 um2 cell area (cap 8.0%)
+   PASS  frozen       6 of 6 items passed, 225 s
+   SIGNOFF PASS cutter_wdu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+ECO revision: 70.67 mW (clock network 22.19 mW), setup +0.200 ns, hold +0.048 ns at the fast corner with the 0.06 ns uncertainty, worst transition at the slow corner 0.505 ns (SRAM input), clock-pin slew 63.2 ps. Its own fill and checks after the sign-off command had not ended when this record was written; its fill used the 15% margin too.
+
 With the base's figures, the ``[[goal]]`` bounds were set in ``signoff/cutter_wdu.toml`` at 22.64 mW of clock network and 72.06 mW in all (the figures plus 2%), and ``signoff run --only power,goals`` on this layout passed both (22.196 and 70.65 mW).
 
 Status
 ------
 
-Release 1.1.1 stays the delivered state. The candidate's base revision passed sign-off in the second full run with every target of the tree met, but that run is not a release: the fill timing check failed on it, and its fix (the 30% fill margin) and the power goals came after it. The ECO revision of the second full run was still being built when this record was written. The candidate's changes against the release 1.1.1 tree are kept as ``runs/20-tree.diff`` (``git apply runs/20-tree.diff``); release 1.2 needs one clean ``make signoff`` of that tree with both revisions at SIGNOFF PASS and every project check passing, and then the full deck on both filled layouts.
+Release 1.1.1 stays the delivered state. The candidate's base revision passed sign-off in the second full run with every target of the tree met, but that run is not a release: the fill timing check failed on it, and its fix (the 30% fill margin) and the power goals came after it. The ECO revision of the second full run passed the sign-off command as well. The candidate's changes against the release 1.1.1 tree are kept as ``runs/20-tree.diff`` (``git apply runs/20-tree.diff``); release 1.2 needs one clean ``make signoff`` of that tree with both revisions at SIGNOFF PASS and every project check passing, and then the full deck on both filled layouts.
