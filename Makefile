@@ -172,7 +172,8 @@ routed-timing:
 # FILL_SLEW_MARGIN of the transition limit without fill.
 $(eval $(call stage_stamp,fill,flow/fill.py flow/fill_nets.tcl flow/extract.tcl flow/outline.tcl))
 FILL_NOTCH = $(shell echo 'source flow/outline.tcl; puts "$$outline::notch_x $$outline::notch_y"' | tclsh)
-FILL_SLEW_MARGIN ?= 0.15
+# The margin is flow/fill_nets.tcl's own (0.30) unless given here.
+FILL_SLEW_MARGIN ?=
 
 define fill_gds
 $(1)/6_filled.gds: $(1)/6_final.odb $(STAMPS)/fill.stamp

@@ -5,6 +5,8 @@ The plan was reviewed before any design work. The reviewers had only the require
 
 After `Cutter-WDU interface <interface.rst>`__ was written, a second set of cases was worked through the plan in the same way, which gave rows 13 to 17. The fixes are part of the interface and of `Cutter-WDU plan <plan.rst>`__. Any later change to the architecture is reviewed in the same way and added here. Three such changes followed the first synthesis and routing trials: the outline grew from 1,800 by 1,600 um to 2,100 by 1,860 um and then to 2,180 by 1,930 um, the cross channel from 109 to 162 um, and the clock tree's ending changed (early SRAM clocks and a delayed clk_cfg). They were reviewed in the same way with the requirement and the plan alone, which gave rows 18 and 19. The reviewers found no fault in the cross channel, the notch, the row stack or the pin ranges, and the early SRAM clock left the read path 1.2 ns and every SRAM input still needing one delay cell.
 
+The clock network power work of release 1.2 was reviewed once by reading, against the project as of release 1.1, for faults between the clock tree, the ECO and the sign-off, which gave rows 20 to 24. Each is answered in how that work was done.
+
 The last column names the testbench run (described in `Cutter-WDU verification <verification.rst>`__) or the layout run in ``runs/`` that shows the fix.
 
 .. list-table::
@@ -111,3 +113,28 @@ The last column names the testbench run (described in `Cutter-WDU verification <
      - moderate
      - Hold repair in the flow covers the crossing endpoints in both directions, and sign-off judges hold at the slow and the fast corner with the derate on both trees. The chain uses the tree's own buffer, and the run records the crossing paths' hold at both corners.
      - ``runs/`` 10, slack at both corners
+   * - 20
+     - Balancing the SRAM clock branches with the registers removes the SRAM clock lead (up to 0.5 ns) that the read paths and SRAM input hold rely on. Run 08 saw the odd work buffer's read path at -0.07 ns and hold repair grow from 826 to 1,060 buffers when it was removed.
+     - not graded
+     - The SRAM lead is a target of the tree and is read in every trial beside the skew, with the SRAM read-path setup and the SRAM input hold. The step that takes the padding off the SRAM branches stays, and the clock report prints the lead beside the plan's 0.5 ns.
+     - ``runs/`` 20, trials and release run; clock report
+   * - 21
+     - Trial power read on the synthesized netlist at the slow or fast corner, with the tree's cells unannotated, runs the gated branches at full rate and misreads power by about 20%, so no trial can tell whether the aim is met.
+     - not graded
+     - One estimate for every trial (``scripts/power/clock_power.tcl``), at typical, with the workload's clock gate activity measured on the RTL, calibrated once on the tree-stage and global-route databases of release 1.1.1's layout against its sign-off figure.
+     - ``runs/`` 20, calibration table
+   * - 22
+     - Skew and insertion judged on placement estimates against sign-off figures: release 1.1's own tree reads 0.994 ns on estimates against 0.905 ns signed off, and run 18's tree gained 0.1 ns from estimate to sign-off.
+     - not graded
+     - Trials are compared with release 1.1.1's own databases read the same way, aim about 0.1 ns under the target on estimates, and the targets are judged on extracted parasitics in the release run.
+     - ``runs/`` 20, trials table and release run
+   * - 23
+     - Power goals bounded in the sign-off configurations before they are reached would turn a missed aim into SIGNOFF OPEN and replace a passing release with an open one.
+     - not graded
+     - Release 1.2 is declared only at SIGNOFF PASS for both revisions. The ``[[goal]]`` bounds on ``clock_power_mw`` and ``power_mw`` are set at release 1.2's own figures plus 2% once reached.
+     - ``signoff/cutter_wdu.toml``, ``signoff/cutter_wdu_eco.toml``
+   * - 24
+     - The unchanged ECO on a changed base was clean on its placement estimates and missed once routed, twice (hold -0.022 ns at work buffer SRAM data pins, 0.907 ns transitions).
+     - not graded
+     - The ECO runs a second round on its own routed layout with extracted parasitics and the same margins, and routes again only what that round changes (``eco/eco.mk``).
+     - ``runs/`` 20, release run

@@ -89,7 +89,7 @@ The delivered GDS is filled to the kit's density rules over the block's own area
 The kit's density rules are judged where the layout is complete, at chip level. The block is a partition: its GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps, so a density window that reaches into either is completed by the chip's layout, not by the block. The sign-off configurations of both revisions therefore run the kit deck's main rules on the filled GDS, which hold the fill, and leave the density rules off. The project's final layout check (``scripts/check_final_layout.py``) holds, on both revisions, each filled layer's global density over the block's area and its density over the block's part of every 800 um window, against the kit's values. The kit deck's density rules are still run on both filled layouts (``signoff/cutter_wdu_drc_full.toml``), as the record of what the chip completes: TopMetal2's global density (TM2.c) and, in the windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h).
 
 - Activ and GatPoly fill lies only between cells, never over a cell outline, and keeps the kit's spacing to every device layer, the wells and the cells.
-- Metal1 to Metal5 fill keeps 0.42 um from the block's own metal on its layer. Around the wires of nets whose pins come within 15% of the transition limit without fill, it keeps 2 um away on their layer and on the layers above and below.
+- Metal1 to Metal5 fill keeps 0.42 um from the block's own metal on its layer. Around the wires of nets whose pins come within 30% of the transition limit without fill, it keeps 2 um away on their layer and on the layers above and below.
 - TopMetal1 fill lies between the supply straps, 3 um from them.
 - No fill lies over an SRAM, in the notch, or on TopMetal2.
 

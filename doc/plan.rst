@@ -300,13 +300,20 @@ The SDC declares clk_cfg as a clock generated from clk_core, divided by 2, at th
 
 The clk_core trunk enters at the north edge next to the notch corner. It reaches channel U through Row 4's gap and the cross channel, and channel M through the central gaps of Rows 3 and 2. Clock gates (``clock_gate`` instances) gate the filter, the unfolder, the template bank and the register banks.
 
-The tree builder makes each clock's tree with clusters of at most 8 sinks and 50 um across, since the library limits every net to a fanout of 8. It gives the SRAM clock pins branches of their own and balances them, and the gated branches, against the free ones with delay buffers. Three steps in ``flow/post_cts.tcl`` follow, before timing repair:
+The tree builder makes each clock's tree with clusters of at most 8 sinks and 50 um across, since the library limits every net to a fanout of 8, and a trunk buffer every 700 um. It gives the SRAM clock pins and the clock gates branches of their own and balances them, and the gated branches, against the free ones with delay buffers. Its cells are ``sg13g2_buf_16`` throughout, which the tree then keeps wherever the load is a long wire: the upper levels, the branch roots, the delay buffers, the clock gates' and SRAMs' leaves. The steps in ``flow/post_cts.tcl`` follow, before timing repair:
 
+- The dummy loads that the tree builder hangs on leaf nets to even out their delays are taken out.
+- A leaf buffer more than 100 um from the centre of its sinks goes to its sink nearest its parent. The builder puts a cluster's buffer on the nearest free site when the cluster's centre falls on an SRAM or a blockage, which for the unfolder registers beside the notch was the core's top row.
+- A buffer of the tree's last level (``clkbuf_*__f_*``) more than 200 um from the centre of its leaves goes to that centre, so that the long wire from the tree's tap is driven into one buffer input and the leaves get a sharp edge.
+- Each leaf buffer takes the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose slowest clock pin switches within 0.10 ns at the slow corner (about 65 ps at typical). Eight clock pins and their cluster wire need only an ``sg13g2_buf_4``, which switches 0.04 pJ a cycle inside itself against 0.14 pJ and presents 3.7 fF to its parent against 17 fF. In the release layout 1,104 leaves are ``sg13g2_buf_4``, 11 ``sg13g2_buf_8`` and 2 ``sg13g2_buf_16``.
+- Each clk_core clock gate whose earliest register arrives more than 0.05 ns before the free registers' first percentile gets ``sg13g2_buf_16`` stages at its clock input until it does not, eight at most. The tree builder balances a gated branch against the free ones only coarsely, and the filter's hold and lane gates come out earliest (4 and 3 stages in the release layout).
 - A register clock pin that the tree left on a long trunk wire (over 0.12 ns of slew at the slow corner, with the slow corner's wire capacitance) gets a buffer beside it, so that its edge meets the 150 ps limit at typical once the wire is routed.
+- The clk_core tree, with its gates and SRAM branches, comes out deeper than the small clk_cfg tree, which would leave every clk_cfg to clk_core path short of hold. A chain of ``sg13g2_buf_16`` between the ``clk_cfg`` port and its tree delays clk_cfg until the two clocks' mean register arrivals agree within 50 ps. The chain has the same cells as the tree, so it follows it across corners.
 - The delay buffers that serve only SRAM clock pins are taken out until those pins lead the registers' mean arrival by up to 0.5 ns. The early SRAM clock gives the read path its margin and takes 0.5 ns off the 1.3 ns that each SRAM input must hold after the launching register's edge (1.09 ns of ``DIN`` hold, 0.18 ns of derate on the split and 0.04 ns of uncertainty). A branch whose padding also serves registers keeps it.
-- The clk_core tree, with its gates and SRAM branches, comes out about 0.9 ns deeper than the small clk_cfg tree, which would leave every clk_cfg to clk_core path short of hold by that much. A chain of the tree's own buffer (``sg13g2_buf_16``) between the ``clk_cfg`` port and its tree delays clk_cfg until the two clocks' mean register arrivals agree within 50 ps. The chain has the same cells as the tree, so it follows it across corners.
 
-The skew target for clk_core's registers is 0.85 ns at the slow corner. With a trunk buffer every 300 um the tree builder gave 0.83 ns on the RTL-freeze layout (insertion 2.48 to 3.31 ns), but 0.905 ns on the release layout (insertion 1.911 to 2.815 ns, mean 2.429 ns, in the release run of ``runs/``), so the tree misses the target by 0.055 ns. Setup and hold are met with that skew, and the clock report prints the target beside the measured figure. Most of the skew lies between the free branches and those behind the filter and unfolder clock gates, which the builder balances coarsely. A trunk buffer every 150 um gave 1.37 ns on the same placement, with 0.7 ns more insertion. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics, and the hold buffers that the skew costs stay far below their cap. Bringing the tree back to the target is open work. A trial that delayed the early clock gate branches and moved the SRAM pin registers to their pin edge reached 0.849 ns, but its ECO revision missed hold and transition once routed, and the base is frozen under the ECO, so the trial was not adopted (``runs/``, run 18).
+The tree was planned for power (``runs/``, run 20). In release 1.1 every tree cell was ``sg13g2_buf_16``, and the clock network drew 48.9 mW of the block's 97.6 mW on the workload: 28.3 mW in the 1,117 leaf buffers, 20.9 mW of it inside them, and 3.3 mW in 864 dummy loads. Light leaves and no dummy loads were expected to save about 20 mW, and the longer trunk segments about 2 mW more.
+
+The skew target for clk_core's registers is 0.85 ns at the slow corner, and the clock report prints it beside the measured figure, with the mean register insertion beside release 1.1.1's 2.429 ns and the SRAM clock pins' lead on the registers' mean beside the 0.5 ns above. Release 1.1's tree, built of ``sg13g2_buf_16`` with a trunk buffer every 300 um, missed the target at 0.905 ns (insertion 1.911 to 2.815 ns). Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics.
 
 Every estimate from placement on uses the sign-off corners' wire capacitance (``flow/layer_rc.tcl``: 1.12 times nominal at the slow corner, 0.88 at the fast one). A tenth of the longer nets still route to twice their estimate, so a repair stage after detailed routing extracts the layout, repairs slew, load, setup and hold against it, and routes the changed nets again. SRAM outputs that reach more than 150 um from their pins are driven through a buffer at the pin, since an extracted read-data wire can exceed the macro's 64 fF output limit.
 
@@ -436,7 +443,7 @@ Signals route on Metal2 to Metal5, with Metal1 used for cell pins and followpins
 Fill
 ~~~~
 
-Density fill is added to each revision's GDS after its final routing, to the kit's global minimums over the block's own area (35% on Activ and Metal1 to Metal5, 25% on TopMetal1), with the L drawn as the block boundary. Device-layer fill goes only between cells, and no fill goes over the SRAMs, into the notch or on TopMetal2. Metal fill keeps 2 um from the wires of nets within 15% of their transition limit, and its effect on timing is bounded by extracting it as grounded wires. The integration notes give the figures.
+Density fill is added to each revision's GDS after its final routing, to the kit's global minimums over the block's own area (35% on Activ and Metal1 to Metal5, 25% on TopMetal1), with the L drawn as the block boundary. Device-layer fill goes only between cells, and no fill goes over the SRAMs, into the notch or on TopMetal2. Metal fill keeps 2 um from the wires of nets within 30% of their transition limit, and its effect on timing is bounded by extracting it as grounded wires. The integration notes give the figures.
 
 Pin sides
 ~~~~~~~~~

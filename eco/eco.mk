@@ -4,6 +4,7 @@ ECO_VARIANT = eco
 ECO_DIR = $(FLOW_WORK)/results/ihp-sg13g2/cutter_wdu/$(ECO_VARIANT)
 ECO_BASE_DB = $(ECO_DIR)/5_2_base.odb
 ECO_REPAIRED_DB = $(ECO_DIR)/5_2_eco.odb
+ECO_FIRST_ROUTE_DB = $(ECO_DIR)/5_2_first_route.odb
 ECO_ROUTE_DB = $(ECO_DIR)/5_2_route.odb
 ECO_FINAL_DB = $(ECO_DIR)/6_final.odb
 ECO_MODE_SDCS = eco/func.sdc eco/shift.sdc
@@ -50,7 +51,36 @@ $(ECO_ROUTE_DB): $(REPAIR_OUT_DB) $(STAMPS)/eco.stamp
 		ECO_OUT_DB=$(abspath $(ECO_REPAIRED_DB)) ECO_OUT_SDC=$(abspath $(ECO_DIR))/5_1_grt.sdc
 	ECO_DB=$(abspath $(ECO_REPAIRED_DB)) $(ECO_COUNT)
 	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
-		ROUTE_IN_DB=$(abspath $(ECO_REPAIRED_DB)) ROUTE_OUT_DB=$(abspath $(ECO_ROUTE_DB))
+		ROUTE_IN_DB=$(abspath $(ECO_REPAIRED_DB)) ROUTE_OUT_DB=$(abspath $(ECO_FIRST_ROUTE_DB))
+	$(MAKE) --no-print-directory eco-routed-round
+
+# A second round on the routed ECO, with its own extracted parasitics. The
+# first round times the nets that it changes on placement estimates, and in
+# an earlier trial (run 18) two of its new nets at SRAM data pins lost
+# 0.067 ns of hold once routed, more than its margin, and one net routed to
+# 0.907 ns. This round repairs what the routed wires show with the same
+# margins. Where it changes nothing, the first round's routed database is
+# the ECO's.
+.PHONY: eco-routed-round
+eco-routed-round:
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_eco_routed_extract \
+		EXTRACT_DB=$(abspath $(ECO_FIRST_ROUTE_DB)) EXTRACT_DIR=$(abspath $(ECO_DIR))/routed_rc
+	cp $(ECO_DIR)/5_1_grt.sdc $(ECO_DIR)/5_1_first.sdc
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_routed \
+		ECO_IN_DB=$(abspath $(ECO_FIRST_ROUTE_DB)) ECO_IN_SDC=5_1_first.sdc ECO_SDC=eco/cutter_wdu.sdc \
+		EXTRACT_DIR=$(abspath $(ECO_DIR))/routed_rc ECO_PREFIX=eco_routed_ \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_OUT_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb ECO_OUT_SDC=$(abspath $(ECO_DIR))/5_1_grt.sdc
+	@if grep -q "^eco: 0 cells added, 0 resized, 0 of the base's cells moved" \
+			$(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(ECO_VARIANT)/5_2_eco_routed.log; then \
+		echo "eco: the routed round changed nothing, the first round's routing stands"; \
+		cp $(ECO_FIRST_ROUTE_DB) $(ECO_ROUTE_DB); \
+	else \
+		ECO_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb $(ECO_COUNT) && \
+		$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_eco_routed_route \
+			ROUTE_IN_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb ROUTE_OUT_DB=$(abspath $(ECO_ROUTE_DB)); \
+	fi
 
 # Fill, final database and GDS as the base's
 eco-final: $(ECO_FINAL_DB)

@@ -182,15 +182,17 @@ global_route -end_incremental
 eco_report "after, routed parasitics on unchanged nets"
 
 # Name the transition and setup buffers as the ECO's. Hold buffers keep the
-# resizer's holdN names, which the hold-buffer check looks for.
+# resizer's holdN names, which the hold-buffer check looks for. The round on
+# the routed ECO gives its own prefix, so that no name is taken twice.
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters_before $name] || [regexp {^hold[0-9]+$} $name]} continue
-  $inst rename "eco_$name"
+  $inst rename "$prefix$name"
   incr renamed
 }
-puts "eco: $renamed new cells renamed with the prefix eco_"
+puts "eco: $renamed new cells renamed with the prefix $prefix"
 
 write_sdc -no_timestamp $::env(ECO_OUT_SDC)
 orfs_write_db $::env(ECO_OUT_DB)

@@ -195,14 +195,15 @@ trans = drawn("TRANS.drawing")
 no_metal_fill = drawn("NoMetFiller.drawing")
 
 
-def chop(region, width, height, gap_x, gap_y):
-    """Cut a region into pieces no larger than width by height, gap_x and gap_y apart."""
+def chop(region, width, height, gap_x, gap_y, offset_x=0.0, offset_y=0.0):
+    """Cut a region into pieces no larger than width by height, gap_x and gap_y
+    apart, on a grid moved by offset_x and offset_y."""
     pitch_x = um(width + gap_x)
     pitch_y = um(height + gap_y)
     bounds = region.bbox()
     cuts = pya.Region()
-    start_x = (bounds.left // pitch_x) * pitch_x
-    start_y = (bounds.bottom // pitch_y) * pitch_y
+    start_x = (bounds.left // pitch_x) * pitch_x - pitch_x + um(offset_x)
+    start_y = (bounds.bottom // pitch_y) * pitch_y - pitch_y + um(offset_y)
     for x in range(start_x, bounds.right + pitch_x, pitch_x):
         cuts.insert(pya.Box(x + um(width), bounds.bottom - pitch_y, x + pitch_x, bounds.top + pitch_y))
     for y in range(start_y, bounds.top + pitch_y, pitch_y):
@@ -262,8 +263,23 @@ if "Activ" in chosen:
                + grown(cells, rule("AFil_b")))
     edge = max(rule("AFil_c"), rule("AFil_c1"), rule("AFil_d"))
     space = (free & outline.sized(-um(edge), -um(edge), 2)) - keepout
-    pieces = chop(space, rule("AFil_a"), rule("AFil_a"), rule("AFil_b"), rule("AFil_b"))
-    fill = keep_wide(pieces, rule("AFil_a1"), rule("AFil_b"), rule("AFil_a1") ** 2)
+    # Squares of the largest width (AFil.a, 5 um) 0.6 um apart. The kit deck
+    # holds Activ fill to 0.42 um of space (AFil.b in sg13g2_maximal.drc;
+    # the rule table's AFil_b of 1.0 um is not what the deck checks). With
+    # the release 1.2 tree's smaller clock cells the drawn Activ fell by 0.4
+    # points, and squares 1.0 um apart on a fixed grid left the block at
+    # 34.9% against the kit's 35% (runs/20). Of nine grid offsets the one
+    # that places the most fill is taken.
+    gap = 0.6
+    best = None
+    for offset_x in (0.0, 2.0, 4.0):
+        for offset_y in (0.0, 2.0, 4.0):
+            pieces = chop(space, rule("AFil_a"), rule("AFil_a"), gap, gap, offset_x, offset_y)
+            trial = keep_wide(pieces, rule("AFil_a1"), gap, rule("AFil_a1") ** 2)
+            if best is None or area(trial) > best[0]:
+                best = (area(trial), trial, offset_x, offset_y)
+    fill = best[1]
+    log(f"Activ: grid offset {best[2]:g} {best[3]:g} um of nine places the most fill")
     place("Activ", fill)
     density("Activ", fill)
 

@@ -25,7 +25,15 @@ if {![info exists ::design_transition]} {
 }
 
 # Tighten the limit by the margin and list the pins over it
-set margin $::env(FILL_SLEW_MARGIN)
+# 0.30 by default: with a 0.15 margin no net was kept clear in the second
+# full run of the release 1.2 tree, and one net at 0.918 ns without fill
+# reached 1.291 ns with the fill extracted as grounded wires (runs/20). With
+# 0.30, 52 nets were kept clear there and the fill timing passed.
+if {[info exists ::env(FILL_SLEW_MARGIN)] && $::env(FILL_SLEW_MARGIN) ne ""} {
+  set margin $::env(FILL_SLEW_MARGIN)
+} else {
+  set margin 0.30
+}
 set tightened [expr {(1.0 - $margin) * $::design_transition}]
 sdc_set_max_transition $tightened [current_design]
 sta::redirect_string_begin

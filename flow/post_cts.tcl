@@ -23,6 +23,247 @@ proc cutter_mean_arrival {clock_name} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Clock power: take out the tree builder's dummy loads and size each leaf
+# buffer for its load. The tree is built of sg13g2_buf_16 throughout, which
+# balances it as the release did, but a leaf of eight clock pins needs far
+# less: an sg13g2_buf_16 switches about 0.14 pJ a cycle inside itself and
+# presents 17 fF to its parent, an sg13g2_buf_4 about 0.04 pJ and 3.7 fF.
+# The dummy loads (clkload*) only add capacitance to leaf nets to even out
+# their delays; every leaf is resized below anyway.
+set dummy_loads 0
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr dummy_loads
+  }
+}
+# Each leaf takes the smallest of sg13g2_buf_4, sg13g2_buf_8 and
+# sg13g2_buf_16 whose slowest clock pin switches within 0.10 ns at the slow
+# corner, about 65 ps at typical. A few clusters are spread over hundreds of
+# microns where the tree builder put outlying sinks, and the leaves that
+# drive clock gates and SRAM clock pins span the block: those keep a larger
+# size.
+set ::cutter_leaf_slew 0.10
+proc cutter_worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+# Split every tree buffer that drives more than eight loads. With trunk
+# segments of 700 um the tree builder gives some gated trees a first level
+# of 16 branches, over the library's fanout limit of 8. Such a buffer's loads
+# are sorted by x and cut into groups of at most eight, and each group after
+# the first gets its own copy of the buffer on the same input net, placed at
+# the group's centre, as the first group's buffer is. The copies drive their
+# branches in parallel, so the tree keeps its depth.
+set split_buffers 0
+set split_copies 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set input [[$inst findITerm A] getNet]
+  for {set g 0} {$g < $groups} {incr g} {
+    set members [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    if {$g == 0} {
+      set buffer $inst
+    } else {
+      set name "[$inst getName]_split$g"
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set net [odb::dbNet_create $block "[$output getName]_split$g"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $net
+      foreach member $members {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr split_copies
+    }
+    set cx 0.0; set cy 0.0
+    foreach member $members {
+      lassign [[[lindex $member 1] getInst] getLocation] x y
+      set cx [expr {$cx + $x}]; set cy [expr {$cy + $y}]
+    }
+    $buffer setLocation [expr {round($cx / [llength $members])}] [expr {round($cy / [llength $members])}]
+    $buffer setPlacementStatus PLACED
+  }
+  incr split_buffers
+}
+global_connect
+puts "post_cts: $split_buffers tree buffers over a fanout of 8 split, $split_copies copies added"
+
+# Bring back each leaf buffer that the tree builder placed far from its
+# sinks. Where a cluster's centre falls on an SRAM or a blockage, the
+# builder puts the buffer on the nearest free site, which was the core's top
+# row for the unfolder lane registers beside the notch: 250 um above its
+# sinks and 1,000 um from its parent. Such a leaf goes to its sink nearest
+# the parent, and the detailed placement below finds it a site there.
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [[$iterm getInst] getLocation] }
+  }
+  if {[llength $sinks] == 0} continue
+  set cx 0.0; set cy 0.0
+  foreach s $sinks { set cx [expr {$cx + [lindex $s 0]}]; set cy [expr {$cy + [lindex $s 1]}] }
+  set cx [expr {$cx / [llength $sinks]}]; set cy [expr {$cy / [llength $sinks]}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $cx) + abs($y - $cy) <= 100 * $dbu} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] px py
+  set best ""
+  foreach s $sinks {
+    set d [expr {abs([lindex $s 0] - $px) + abs([lindex $s 1] - $py)}]
+    if {$best eq "" || $d < [lindex $best 0]} { set best [list $d {*}$s] }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+  $inst setPlacementStatus PLACED
+  incr leaves_moved
+}
+puts "post_cts: $leaves_moved leaf buffers moved to their sinks"
+
+# The H-tree's last level (clkbuf_*__f_*) sits on the tap that the tree
+# builder computed for its region, and for the registers beside the notch
+# that tap lies 700 um south of them. Each such buffer whose leaves lie more
+# than 200 um away goes to their centre, so that the long wire is driven
+# into one buffer input and the leaves get a sharp edge.
+set taps_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*__f_* [$inst getName]]} continue
+  set points {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend points [[$iterm getInst] getLocation] }
+  }
+  if {[llength $points] == 0} continue
+  set cx 0.0; set cy 0.0
+  foreach point $points { set cx [expr {$cx + [lindex $point 0]}]; set cy [expr {$cy + [lindex $point 1]}] }
+  set cx [expr {round($cx / [llength $points])}]; set cy [expr {round($cy / [llength $points])}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $cx) + abs($y - $cy) <= 200 * $dbu} continue
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  incr taps_moved
+}
+puts "post_cts: $taps_moved last-level tree buffers moved to their leaves"
+estimate_parasitics -placement
+set leaf_sizes [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set chosen ""
+  foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    if {[[$inst getMaster] getName] ne $size} {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+    }
+    set chosen $size
+    if {[cutter_worst_load_slew $inst] <= $::cutter_leaf_slew} break
+  }
+  dict incr leaf_sizes $chosen
+}
+estimate_parasitics -placement
+puts "post_cts: $dummy_loads dummy loads taken out, leaf buffers sized:\
+  [join [lmap {m c} [lsort -stride 2 -index 0 $leaf_sizes] {format "%s %d" $m $c}] ", "]"
+
+# Delay the early clock gate branches. The tree builder balances a gated
+# branch against the free ones only coarsely, and the filter's hold and lane
+# gates come out earliest. Each clk_core gate whose earliest register
+# arrives more than 0.05 ns before the free registers' first percentile gets
+# sg13g2_buf_16 stages at its clock input, one at a time, until it is within
+# 0.05 ns of that point, with eight stages at most.
+proc cutter_gate_arrivals {gate} {
+  set values {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend queue [[$cell findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne ""} { lappend values [get_property $pin arrival_max_rise] }
+      }
+    }
+  }
+  return [lsort -real $values]
+}
+proc cutter_free_first_percentile {} {
+  set values {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[string match *u_macro* [get_full_name $pin]]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    # free: no clock gate above
+    set gated 0
+    set n $net
+    while {[set d [$n getFirstOutput]] ne "NULL"} {
+      set cell [$d getInst]
+      if {[string match *gcp* [[$cell getMaster] getName]]} { set gated 1; break }
+      set in [$cell findITerm A]
+      if {$in eq "NULL"} break
+      set n [$in getNet]
+    }
+    if {!$gated} { lappend values [get_property $pin arrival_max_rise] }
+  }
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 100}]]
+}
+set free_low [cutter_free_first_percentile]
+set gate_stages 0
+proc cutter_clock_root {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+foreach gate [$block getInsts] {
+  if {![string match *gcp* [[$gate getMaster] getName]]} continue
+  # clk_core's gates only; the register banks' gates are clk_cfg's
+  if {[cutter_clock_root [$gate findITerm CLK]] ne "clk_core"} continue
+  set arrivals [cutter_gate_arrivals $gate]
+  if {[llength $arrivals] == 0} continue
+  set stage 0
+  while {[lindex $arrivals 0] < $free_low - 0.05 && $stage < 8} {
+    lassign [$gate getLocation] gx gy
+    set clock_net [[$gate findITerm CLK] getNet]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$clock_net getName]] \
+      -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu) - 4.0 * $stage}]] \
+      -buffer_name clk_gate_delay_${gate_stages} -net_name clk_gate_delay_net_${gate_stages}
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    incr stage
+    incr gate_stages
+    estimate_parasitics -placement
+    set arrivals [cutter_gate_arrivals $gate]
+  }
+  if {$stage} {
+    puts [format "post_cts: %d stages before %s, earliest register now %.3f ns against %.3f ns" $stage [$gate getName] [lindex $arrivals 0] $free_low]
+  }
+}
+puts [format "post_cts: %d clock gate delay stages, free registers' first percentile %.3f ns" $gate_stages $free_low]
+
 # Buffer the register clock pins that the tree left on long trunk wires. A
 # sink placed far from its cluster can hang on a trunk net that spans a
 # millimetre, and its clock edge is then far slower than the 150 ps that the

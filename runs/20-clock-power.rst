@@ -289,4 +289,4 @@ With the base's figures, the ``[[goal]]`` bounds were set in ``signoff/cutter_wd
 Status
 ------
 
-Release 1.1.1 stays the delivered state. The candidate's base revision passed sign-off in the second full run with every target of the tree met, but that run is not a release: the fill timing check failed on it, and its fix (the 30% fill margin) and the power goals came after it. The ECO revision of the second full run passed the sign-off command as well. The candidate's changes against the release 1.1.1 tree are kept as ``runs/20-tree.diff`` (``git apply runs/20-tree.diff``); release 1.2 needs one clean ``make signoff`` of that tree with both revisions at SIGNOFF PASS and every project check passing, and then the full deck on both filled layouts.
+Release 1.1.1 stays the delivered state. The candidate's base revision passed sign-off in the second full run with every target of the tree met, but that run is not a release: the fill timing check failed on it, and its fix (the 30% fill margin) and the power goals came after it. The ECO revision of the second full run passed the sign-off command as well. The candidate's changes against the release 1.1.1 tree were applied to the main flow in the commit after ``e895cc4``, with the ECO revision's power goals at its second-run figures plus 2% (70.67 and 22.19 mW); release 1.2 needs one clean ``make signoff`` of that tree with both revisions at SIGNOFF PASS and every project check passing, and then the full deck on both filled layouts.

@@ -28,6 +28,12 @@ puts "clock_report: $mode on [file tail $::env(CHECK_DB)], $parasitics parasitic
 
 # Register skew targets at the slow corner, from the plan's clock tree section
 set skew_targets [dict create clk_core 0.85]
+# Mean register insertion of release 1.1.1 at the slow corner, extracted
+# (runs/19), which the tree of release 1.2 is to come under, and the lead of
+# the SRAM clock pins on the registers' mean that the plan gives (up to
+# 0.5 ns, runs/08)
+set mean_references [dict create clk_core 2.429]
+set sram_lead_plan 0.5
 
 # Insertion delay and skew by clock and sink kind. Arrivals and slews are
 # the latest over the corners loaded, which is the slow one.
@@ -40,6 +46,13 @@ foreach pass {1} {
       set kind [expr {[string match *u_macro* [get_full_name $pin]] ? "macros" : "registers"}]
       dict lappend arrivals $kind [get_property $pin arrival_max_rise]
     }
+    set means [dict create]
+    dict for {kind values} $arrivals {
+      if {[llength $values] == 0} continue
+      set total 0.0
+      foreach value $values { set total [expr {$total + $value}] }
+      dict set means $kind [expr {$total / [llength $values]}]
+    }
     dict for {kind values} $arrivals {
       if {[llength $values] == 0} continue
       set sorted [lsort -real $values]
@@ -50,6 +63,16 @@ foreach pass {1} {
       if {$kind eq "registers" && [dict exists $skew_targets $clock_name]} {
         set limit [dict get $skew_targets $clock_name]
         set target [format ", plan's target %.3f ns %s" $limit [expr {$skew <= $limit ? "met" : "missed"}]]
+      }
+      if {$kind eq "registers" && [dict exists $mean_references $clock_name]} {
+        set reference [dict get $mean_references $clock_name]
+        append target [format ", mean against release 1.1.1's %.3f ns: %+.3f ns" $reference \
+          [expr {[dict get $means registers] - $reference}]]
+      }
+      if {$kind eq "macros" && [dict exists $means registers]} {
+        set lead [expr {[dict get $means registers] - [dict get $means macros]}]
+        append target [format ", SRAM lead on the registers' mean %.3f ns, plan's up to %.3f ns %s" $lead \
+          $sram_lead_plan [expr {$lead <= $sram_lead_plan ? "kept" : "exceeded"}]]
       }
       puts [format "clock_report: %s %-8s %-9s %5d pins, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns%s" \
         $corner $clock_name $kind [llength $values] [lindex $sorted 0] [lindex $sorted end] \

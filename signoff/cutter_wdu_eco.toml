@@ -88,3 +88,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# Power bounds at release 1.2's own figures plus 2% (runs/20), so that no
+# later change gives the clock tree's saving back: the ECO revision drew
+# 70.67 mW on the workload, 22.19 mW of it in the clock network.
+[[goal]]
+figure = "clock_power_mw"
+max = 22.63
+
+[[goal]]
+figure = "power_mw"
+max = 72.08

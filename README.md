@@ -4,7 +4,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 ![Release 1.1.1, base revision, the layout of release 1.1: the eight SRAMs by name, the cells by kind, signal wires, and the notch at the northeast (runs/17)](runs/17-release-base.png)
 
-**Release 1.1.1** is commit `a739a7b`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top and filled that too, and ran the sign-off command on both revisions and every project check (runs/19). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h); `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/19). The layout is release 1.1's, cell for cell, and the figures below come from the release 1.1.1 run, whose record `runs/signoff.csv` holds. The commits after `a739a7b` change the documents and the run records and add the clock power estimate scripts (`scripts/power`, which no make target runs), and leave the flow, the constraints, the sign-off configurations and the RTL as released.
+**Release 1.1.1** is commit `a739a7b`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top and filled that too, and ran the sign-off command on both revisions and every project check (runs/19). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h); `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/19). The layout is release 1.1's, cell for cell, and the figures below come from the release 1.1.1 run, whose record `runs/signoff.csv` holds. The commits after `a739a7b` change the documents and the run records and add the clock power estimate scripts (`scripts/power`, which no make target runs); from the commit that follows `e895cc4`, the flow, the ECO and the sign-off configurations carry the release 1.2 candidate's clock tree, fill and power bounds (runs/20), which no clean `make signoff` has yet declared, and the figures below remain release 1.1.1's.
 
 **Release 1.1** was commit `8a351d6` (runs/17): the same layout, SIGNOFF OPEN for both revisions on the kit deck's density items alone.
 
@@ -39,7 +39,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 Closed in release 1.1.1: both revisions signed off. The kit's density rules are judged at chip level and left off the sign-off configurations, which still run the kit deck's main rules on the filled GDS; the project's final layout check now holds each filled layer's global density over the block's area as well as every window's density over the block's part of it, and is seen to fail with the Activ, Metal3 or TopMetal1 fill taken out (`tests/flow/bad_final_layout.sh`). Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist.
 
-Open: release 1.2, the clock network power work (runs/20). Release 1.1.1's clock network draws 48.9 mW of its 97.6 mW on the workload, every tree cell being `sg13g2_buf_16`. A planned tree (leaves sized to their load, mostly `sg13g2_buf_4`; no dummy loads; trunk buffers 700 um apart; buffers over the fanout limit split; early clk_core gate branches delayed) passed the sign-off command in both revisions in a clean full run, with 70.65 mW in all and 22.20 mW in the clock network (targets 85.0 and 34.0 mW), clk_core register skew 0.792 ns (target 0.85 ns), mean register insertion 2.327 ns (release 1.1.1: 2.429 ns) and the SRAM clocks 0.307 ns ahead of the registers' mean, with setup +0.207 ns and hold +0.036 ns (ECO revision: 70.67 mW, setup +0.200 ns, hold +0.048 ns with 0.06 ns uncertainty, 0.57% of cells changed, its routed round working). That run is not a release: the project's timing with the fill as grounded wires failed on one net in it, and the fill margin that fixes this (tried on that layout) came after it. The candidate's changes are kept as `runs/20-tree.diff` against this tree, whose flow is release 1.1.1's; release 1.2 needs one clean `make signoff` of them with both revisions signed off. In release 1.1.1 the clk_core register skew is 0.905 ns against the plan's 0.85 ns target (the clock report prints both, and timing is met with it). A trial that delayed the early clock gate branches and moved the SRAM pin registers to their pin edge reached 0.849 ns, but its ECO revision missed hold on two SRAM data paths and transition on one net once routed, and was not adopted (runs/18). The second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19).
+Open: release 1.2, the clock network power work (runs/20). Release 1.1.1's clock network draws 48.9 mW of its 97.6 mW on the workload, every tree cell being `sg13g2_buf_16`. A planned tree (leaves sized to their load, mostly `sg13g2_buf_4`; no dummy loads; trunk buffers 700 um apart; buffers over the fanout limit split; early clk_core gate branches delayed) passed the sign-off command in both revisions in a clean full run, with 70.65 mW in all and 22.20 mW in the clock network (targets 85.0 and 34.0 mW), clk_core register skew 0.792 ns (target 0.85 ns), mean register insertion 2.327 ns (release 1.1.1: 2.429 ns) and the SRAM clocks 0.307 ns ahead of the registers' mean, with setup +0.207 ns and hold +0.036 ns (ECO revision: 70.67 mW, setup +0.200 ns, hold +0.048 ns with 0.06 ns uncertainty, 0.57% of cells changed, its routed round working). That run is not a release: the project's timing with the fill as grounded wires failed on one net in it, and the fill margin that fixes this (tried on that layout) came after it. The candidate's changes are now this tree's flow; release 1.2 needs one clean `make signoff` of it with both revisions signed off and every project check passing. In release 1.1.1 the clk_core register skew is 0.905 ns against the plan's 0.85 ns target (the clock report prints both, and timing is met with it). A trial that delayed the early clock gate branches and moved the SRAM pin registers to their pin edge reached 0.849 ns, but its ECO revision missed hold on two SRAM data paths and transition on one net once routed, and was not adopted (runs/18). The second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
