@@ -79,7 +79,7 @@ TopMetal2 belongs to the chip. You must connect the chip's TopMetal2 straps to t
 IR drop
 ~~~~~~~
 
-The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of release 1.0 dropped 0.24% (2.8 mV) on VSS and 0.15% (1.8 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources (``runs/``, release 1.0), and the chip's grid may use what remains of the 2%.
+The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of release 1.2 dropped 0.08% (0.97 mV) on VSS and 0.12% (1.47 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources (``runs/``, run 20), and the chip's grid may use what remains of the 2%.
 
 Fill and density
 ----------------
@@ -93,7 +93,7 @@ The kit's density rules are judged where the layout is complete, at chip level. 
 - TopMetal1 fill lies between the supply straps, 3 um from them.
 - No fill lies over an SRAM, in the notch, or on TopMetal2.
 
-.. list-table:: Density over the block's area (3,702,512 um2), base revision, from the project's final layout check in the release 1.1.1 run
+.. list-table:: Density over the block's area (3,702,512 um2), base revision, from the fill stage and the project's final layout check in the release 1.2 run
    :header-rows: 1
 
    * - Layer
@@ -101,43 +101,43 @@ The kit's density rules are judged where the layout is complete, at chip level. 
      - With fill
      - Kit's global limits
    * - Activ
-     - 30.1%
-     - 35.38%
+     - 29.7%
+     - 35.75%
      - 35 to 55%
    * - GatPoly
-     - 18.1%
-     - 18.15%
+     - 18.0%
+     - 18.05%
      - at least 15%
    * - Metal1
-     - 24.9%
-     - 47.95%
+     - 24.4%
+     - 48.10%
      - 35 to 60%
    * - Metal2
      - 13.5%
-     - 42.33%
+     - 42.19%
      - 35 to 60%
    * - Metal3
-     - 15.8%
-     - 41.15%
+     - 15.9%
+     - 40.65%
      - 35 to 60%
    * - Metal4
      - 12.4%
-     - 40.07%
+     - 48.16%
      - 35 to 60%
    * - Metal5
-     - 7.1%
-     - 48.00%
+     - 7.0%
+     - 47.33%
      - 35 to 60%
    * - TopMetal1
      - 7.9%
-     - 31.35%
+     - 30.73%
      - 25 to 70%
    * - TopMetal2
      - 0%
      - 0%
      - 25 to 70%
 
-In every 800 um window of the deck's grid the fill covers at least 32.7% (Activ) and 28.3% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision is within 0.2 points of these figures on every layer, and its lowest window is at 28.1%.
+In every 800 um window of the deck's grid the fill covers at least 33.2% (Activ) and 28.3% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision keeps 2 um clear around more nets, because its transition limit is 0.75 ns, and its lowest windows are at 33.3% (Activ) and 27.0% (Metal2).
 
 What the chip's fill must do:
 
@@ -145,7 +145,7 @@ What the chip's fill must do:
 - Fill the notch, which the block leaves empty. The kit deck's 800 um windows that reach into the notch count it as empty when the block is checked alone, so they reach their 25% only with the chip's own layout in the notch.
 - Bring TopMetal2 over the block to the kit's 25% with the chip's straps and fill. TopMetal2 over the block is free for them, subject to TM2.bR as given under Power.
 
-The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (release 1.1 run).
+The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (release 1.2 run).
 
 .. list-table:: Timing without fill and with grounded fill, ``func`` mode
    :header-rows: 1
@@ -155,28 +155,28 @@ The sign-off parasitics do not contain the fill, because the extractor reads the
      - Hold WNS (ns)
      - Transition misses
    * - Base, slow
-     - +0.246 / +0.079
-     - +0.151 / +0.221
+     - +0.207 / +0.146
+     - +0.144 / +0.161
      - 0 / 0
    * - Base, fast
-     - +2.556 / +2.539
-     - +0.052 / +0.071
+     - +2.296 / +2.276
+     - +0.039 / +0.029
      - 0 / 0
    * - ECO, slow
-     - +0.284 / +0.203
-     - +0.174 / +0.190
+     - +0.200 / +0.172
+     - +0.125 / +0.174
      - 0 / 0
    * - ECO, fast
-     - +2.556 / +2.539
-     - +0.035 / +0.050
+     - +2.298 / +2.283
+     - +0.050 / +0.045
      - 0 / 0
 
-The figures are the flow's routed timing. On the base revision without fill it agrees with sign-off's within 1 ps; on the ECO revision it reads fast-corner hold 7 ps below sign-off's +0.042 ns. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
+The figures are the flow's routed timing. Without fill it reads fast-corner hold 3 ps above sign-off's on the base revision (+0.036 ns) and 2 ps above on the ECO revision (+0.048 ns), and setup within 1 ps. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
 
 Clocks
 ------
 
-clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. At the sign-off of release 1.0 the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same.
+clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. The clock generator drives the block's clock insertion, which release 1.2's tree changed. At its sign-off the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same (``runs/``, run 20).
 
 .. list-table::
    :header-rows: 1
@@ -186,15 +186,15 @@ clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 i
      - Typical corner
      - Fast corner
    * - clk_core
-     - 2.31 ns
-     - 1.50 ns
-     - 1.04 ns
+     - 2.22 ns
+     - 1.43 ns
+     - 0.99 ns
    * - clk_cfg
-     - 2.36 ns
-     - 1.54 ns
-     - 1.08 ns
+     - 2.24 ns
+     - 1.44 ns
+     - 1.00 ns
 
-Every port register lies within 0.19 ns of its clock's mean at every corner.
+Every port register lies within 0.27 ns of its clock's mean at the slow corner, 0.17 ns at typical and 0.11 ns at fast. Over all clk_core registers the insertion at the slow corner is 2.02 to 2.81 ns (mean 2.33 ns), and the SRAM clock pins are at 1.91 to 2.22 ns. Release 1.1.1's tree had 2.31, 1.50 and 1.04 ns at the clk_core port registers, so the chip's clock generator sees about 0.1 ns less insertion at the slow corner and 0.05 to 0.07 ns less at the others.
 
 The AXI ports are timed on clk_cfg. You must drive and sample them with clk_cfg, or with a clock in phase with it at the ports.
 

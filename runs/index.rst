@@ -314,6 +314,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (kit deck, main rules)
      - 409 cells added or resized, 70.67 mW, clock network 22.19 mW
 
+   * - `20, release 1.2 run, base revision <20-clock-power.rst>`__
+     - full flow, fill, sign-off and every project check: SIGNOFF PASS, release 1.2
+     - +0.207 (extracted)
+     - 0
+     - +0.144 slow, +0.036 fast, extracted
+     - 0
+     - 0 (kit deck, main rules)
+     - 70.65 mW, clock network 22.20 mW, skew 0.792 ns, mean insertion 2.327 ns, 1.96% hold buffers
+
+   * - `20, release 1.2 run, ECO revision <20-clock-power.rst>`__
+     - ECO with its routed round, final, fill, sign-off and every project check: SIGNOFF PASS, release 1.2
+     - +0.200 (extracted)
+     - 0
+     - +0.125 slow, +0.048 fast, extracted (0.06 ns uncertainty)
+     - 0
+     - 0 (kit deck, main rules)
+     - 409 cells added or resized, 70.67 mW, clock network 22.19 mW
+
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18 and 19.
 
-RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17) and release 1.1.1 at commit ``a739a7b`` (run 19). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 19 for both revisions, which are runs 15's and 17's to the last digit, and the sign-off command's record check compares later runs against them.
+RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19) and release 1.2 at commit ``f0f53c9`` (run 20). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of release 1.2's run for both revisions, and the sign-off command's record check compares later runs against them.

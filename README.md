@@ -2,44 +2,59 @@
 
 Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It takes two 12-bit samples per channel per 7.0 ns cycle from four ADCs, tracks and removes each channel's baseline, keeps 1.8 us of history in a ring per channel, deconvolves a 256-sample window around each trigger with the channel's 32-tap kernel, and unfolds the result into photoelectron records on a 32-bit valid/ready stream. Configuration is over AXI4-Lite. The block is hardened flat as `cutter_wdu` in IHP SG13G2 with eight kit SRAMs, in an L-shaped outline that leaves the northeast corner to the chip's ADC reference and clock generator.
 
-![Release 1.1.1, base revision, the layout of release 1.1: the eight SRAMs by name, the cells by kind, signal wires, and the notch at the northeast (runs/17)](runs/17-release-base.png)
+![Release 1.2, base revision: the eight SRAMs by name, the cells by kind, signal wires, and the notch at the northeast (runs/20)](runs/20-release-base.png)
 
-**Release 1.1.1** is commit `a739a7b`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top and filled that too, and ran the sign-off command on both revisions and every project check (runs/19). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h); `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/19). The layout is release 1.1's, cell for cell, and the figures below come from the release 1.1.1 run, whose record `runs/signoff.csv` holds. The commits after `a739a7b` change the documents and the run records and add the clock power estimate scripts (`scripts/power`, which no make target runs); from the commit that follows `e895cc4`, the flow, the ECO and the sign-off configurations carry the release 1.2 candidate's clock tree, fill and power bounds (runs/20), which no clean `make signoff` has yet declared, and the figures below remain release 1.1.1's.
+**Release 1.2** is commit `f0f53c9`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top with a second round on its own routed layout, filled that too, and ran the sign-off command on both revisions and every project check, in 2 h 33 min (runs/20). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. Release 1.2 replaces the clock tree of release 1.1.1: its leaves are sized to their load (mostly `sg13g2_buf_4`), the tree builder's dummy loads are taken out, trunk buffers stand 700 um apart, tree buffers over the fanout limit are split and the early clk_core gate branches are delayed. The clock network now draws 22.2 mW in place of 48.9 mW, and the block 70.7 mW in place of 97.6 mW on the workload. Both sign-off configurations bound both figures at release 1.2's own plus 2%. The figures below come from that run, whose record `runs/signoff.csv` holds. The commits after `f0f53c9` change the documents and the run records only.
 
-**Release 1.1** was commit `8a351d6` (runs/17): the same layout, SIGNOFF OPEN for both revisions on the kit deck's density items alone.
+The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/19 for release 1.1.1's layouts, runs/20 for release 1.2's).
 
-**Release 1.0** was commit `06eb1b4` (runs/15): SIGNOFF PASS for both revisions, without fill and without the density rules. RTL freeze was declared at commit `acc903f`, and two RTL changes after freeze, each with its sign-off report as reason, are listed in runs/14. The ECO revision's 0.06 ns hold uncertainty and 0.75 ns transition limit stand in its mode constraints (`eco/`), which the slack and electrical checks judge, because a configuration cannot tighten the locked limits.
+**Release 1.1.1** was commit `a739a7b` (runs/19): SIGNOFF PASS for both revisions with release 1.1's layout and the density rules left to the chip. **Release 1.1** was commit `8a351d6` (runs/17), SIGNOFF OPEN on the kit deck's density items alone. **Release 1.0** was commit `06eb1b4` (runs/15): SIGNOFF PASS for both revisions, without fill and without the density rules. RTL freeze was declared at commit `acc903f`, and two RTL changes after freeze, each with its sign-off report as reason, are listed in runs/14. The ECO revision's 0.06 ns hold uncertainty and 0.75 ns transition limit stand in its mode constraints (`eco/`), which the slack and electrical checks judge, because a configuration cannot tighten the locked limits.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| clk_core setup, slow corner | 7.0 ns, 5% OCV, 0.21 ns uncertainty | WNS +0.246 ns | WNS +0.284 ns |
-| Hold, every corner | 0.04 ns uncertainty (ECO: 0.06 ns) | +0.053 ns at fast, +0.151 ns at slow | +0.042 ns at fast, +0.174 ns at slow, with 0.06 ns uncertainty |
-| Max transition, slow and fast | 1.2 ns (ECO: 0.75 ns) and each pin's Liberty limit | no pin over; SRAM inputs at most 0.545 ns of 0.595 ns | no pin over 0.75 ns (worst 0.741 ns at slow) or its Liberty limit |
-| Clock-pin slew at typical | 150 ps | 72.6 ps | 75.3 ps |
-| Port registers near the mean clock arrival | 500 ps | 185 ps | 187 ps |
+| clk_core setup, slow corner | 7.0 ns, 5% OCV, 0.21 ns uncertainty | WNS +0.207 ns | WNS +0.200 ns |
+| Hold, every corner | 0.04 ns uncertainty (ECO: 0.06 ns) | +0.036 ns at fast, +0.144 ns at slow | +0.048 ns at fast, +0.125 ns at slow, with 0.06 ns uncertainty |
+| Max transition, slow and fast | 1.2 ns (ECO: 0.75 ns) and each pin's Liberty limit | no pin over; SRAM inputs at most 0.508 ns of 0.595 ns | no pin over 0.75 ns or its Liberty limit; SRAM inputs at most 0.505 ns |
+| Clock network power on the workload | at most 34.0 mW | 22.20 mW | 22.19 mW |
+| Power on the workload | at most 85.0 mW | 70.65 mW | 70.67 mW |
+| clk_core register skew, slow corner, extracted | 0.85 ns | 0.792 ns | frozen to the base |
+| Mean clk_core register insertion, slow corner | below release 1.1.1's 2.429 ns | 2.327 ns | frozen to the base |
+| SRAM clock lead on the registers' mean | up to 0.5 ns | 0.307 ns | frozen to the base |
+| Clock-pin slew at typical | 150 ps | 63.2 ps | 63.2 ps |
+| Port registers near the mean clock arrival | 500 ps | 257 ps | 261 ps |
 | ADC, trigger, sync, hit stream and AXI budgets | 2.45, 3.5, 3.15 and 7.7 ns | met in the SDC's budgets | met |
-| Hold buffers | at most 8% of cell area | 1.69% | 1.93%, counting every buffer that the ECO added as a hold cell |
-| ECO changes | at most 3% added or resized, 2% moved | | 200 added and 204 resized (0.56%), 100 moved (0.14%) of 72,248 placed cells; no macro moved |
-| Static IR drop | 2% per rail | 0.24% (2.8 mV), fed over the TopMetal1 pins | 0.24% (2.8 mV) |
-| Power on the workload | | 97.6 mW (clock 48.9 mW) | 97.7 mW |
+| Hold buffers | at most 8% of cell area | 1.96% | 2.21%, counting every buffer that the ECO added as a hold cell |
+| ECO changes | at most 3% added or resized, 2% moved | | 194 added and 215 resized (0.57%), 92 moved (0.13%) of 71,446 placed cells; no macro moved |
+| Static IR drop | 2% per rail | 0.12% (1.47 mV), fed over the TopMetal1 pins | 0.12% (1.47 mV) |
 | Routing, antennas, LVS, DRC (kit deck, main rules) | clean | clean | clean |
-| Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 35.4%, GatPoly 18.2%, Metal1 to Metal5 40.1 to 48.0%, TopMetal1 31.4%; every 800 um window at least 32.7% Activ and 28.3% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 35.4%, Metal1 to Metal5 40.1 to 48.0%; lowest window 28.1% metal; the same items left to the chip |
-| Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.079 ns at slow, hold +0.071 ns at fast, no transition miss | setup +0.203 ns at slow, hold +0.050 ns at fast, no pin over 0.75 ns |
-| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | main rules and all six extra rule sets 0 markers, 2 h 17 min; density items left to the chip as listed in `signoff/pending` (runs/19) | the same, 2 h 22 min; Metal3 fails in four notch windows here (runs/19) |
+| Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 35.8%, GatPoly 18.1%, Metal1 to Metal5 40.7 to 48.2%, TopMetal1 30.7%; every 800 um window at least 33.2% Activ and 28.3% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 35.8%, Metal1 to Metal5 40.1 to 47.9%; lowest window 27.0% metal; the same items left to the chip |
+| Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.146 ns at slow, hold +0.029 ns at fast, no transition miss | setup +0.172 ns at slow, hold +0.045 ns at fast, no pin over 0.75 ns |
+| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | running on release 1.2's layout; release 1.1.1's record in runs/19 | running; release 1.1.1's record in runs/19 |
 | Outline | L, notch 30% x 40% at the northeast, at most 4,207,400 um2 | 2,180 x 1,930 um (4,207,400 um2), notch 654 x 772 um, nothing in it | frozen to the base |
-| Utilization | 53% | 51.3% | 51.4% |
+| Utilization | 53% | 49.9% | 50.0% |
 | Pin sides | ADC south; hit, trigger, sync west; AXI north | as specified, none on the notch or east edges | frozen to the base |
 | Window time, single photoelectron, L = 8 | at most 1,042 cycles | 1,024 cycles | same RTL |
 | Size | about 32,000 cells (limit 64,000) | 52,775 cells without buffers and ties, 7,786 flops | |
 | Testbench | every run passes | 15 of 15, also on the synthesized and final netlists | 15 of 15, also on the final netlist |
 | Register match with the RTL | every register | 7,823 of 7,823 proved | 7,823 of 7,823 proved; the netlist equals the base's |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.8% branches | same RTL |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20; the three left cannot change a port (written reasons) | same RTL |
 | Scan shift, eight chains | every chain flushes | pass on the final netlist | pass on the final netlist |
 
-Closed in release 1.1.1: both revisions signed off. The kit's density rules are judged at chip level and left off the sign-off configurations, which still run the kit deck's main rules on the filled GDS; the project's final layout check now holds each filled layer's global density over the block's area as well as every window's density over the block's part of it, and is seen to fail with the Activ, Metal3 or TopMetal1 fill taken out (`tests/flow/bad_final_layout.sh`). Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist.
+The clock network beside release 1.1.1's, base revision, slow corner with extracted parasitics unless said (the ECO revision keeps the base's tree):
 
-Open: release 1.2, the clock network power work (runs/20). Release 1.1.1's clock network draws 48.9 mW of its 97.6 mW on the workload, every tree cell being `sg13g2_buf_16`. A planned tree (leaves sized to their load, mostly `sg13g2_buf_4`; no dummy loads; trunk buffers 700 um apart; buffers over the fanout limit split; early clk_core gate branches delayed) passed the sign-off command in both revisions in a clean full run, with 70.65 mW in all and 22.20 mW in the clock network (targets 85.0 and 34.0 mW), clk_core register skew 0.792 ns (target 0.85 ns), mean register insertion 2.327 ns (release 1.1.1: 2.429 ns) and the SRAM clocks 0.307 ns ahead of the registers' mean, with setup +0.207 ns and hold +0.036 ns (ECO revision: 70.67 mW, setup +0.200 ns, hold +0.048 ns with 0.06 ns uncertainty, 0.57% of cells changed, its routed round working). That run is not a release: the project's timing with the fill as grounded wires failed on one net in it, and the fill margin that fixes this (tried on that layout) came after it. The candidate's changes are now this tree's flow; release 1.2 needs one clean `make signoff` of it with both revisions signed off and every project check passing. In release 1.1.1 the clk_core register skew is 0.905 ns against the plan's 0.85 ns target (the clock report prints both, and timing is met with it). A trial that delayed the early clock gate branches and moved the SRAM pin registers to their pin edge reached 0.849 ns, but its ECO revision missed hold on two SRAM data paths and transition on one net once routed, and was not adopted (runs/18). The second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19).
+| Figure | Target | Release 1.1.1 (runs/19) | Release 1.2 (runs/20) |
+|---|---|---|---|
+| Power on the workload, typical | at most 85.0 mW | 97.64 mW | 70.65 mW |
+| Clock network power, typical | at most 34.0 mW | 48.94 mW | 22.20 mW |
+| clk_core register skew | 0.85 ns | 0.905 ns | 0.792 ns |
+| Mean clk_core register insertion | below 2.429 ns | 2.429 ns | 2.327 ns |
+| SRAM clock lead on the registers' mean | up to 0.5 ns | 0.342 ns | 0.307 ns |
+| Clock-pin slew at typical | 150 ps | 72.6 ps | 63.2 ps |
+
+Closed in release 1.2: the clock network power work. Every target of it is met on the sign-off figures of both revisions, and the ECO's round on its own routed layout closes the misses that an ECO judged on placement estimates left once routed (runs/18). Closed in release 1.1.1: both revisions signed off with the kit's density rules judged at chip level, and the final layout check holding each filled layer's global density over the block's area as well as every window's density over the block's part of it (`tests/flow/bad_final_layout.sh` shows it failing with the Activ, Metal3 or TopMetal1 fill taken out). Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist.
+
+Open: the kit deck with its extra rule sets and density rules on release 1.2's two filled layouts has not ended yet, so the record of the density items that the chip completes is release 1.1.1's (runs/19). The second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
