@@ -397,4 +397,20 @@ The clock network's figures of the ECO revision are those of the base, whose tre
 
 The mean clock arrival at the port registers, which the integration notes give to the chip's clock generator, is 2.22, 1.43 and 0.99 ns for clk_core and 2.24, 1.44 and 1.00 ns for clk_cfg at the slow, typical and fast corners (release 1.1.1: 2.31, 1.50 and 1.04 ns for clk_core). The ECO revision's means differ by at most 5 ps.
 
-Release 1.2 is declared at commit ``f0f53c9``, and ``runs/signoff.csv`` now holds this run's figures for both revisions. Not run with the release: the kit deck's extra rule sets and density rules on the two filled layouts, whose record follows below once they end.
+Release 1.2 is declared at commit ``f0f53c9``, and ``runs/signoff.csv`` now holds this run's figures for both revisions. CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed on the commit that records it, in 12 min.
+
+The full deck's record
+----------------------
+
+``signoff run signoff/cutter_wdu_drc_full.toml --only drc`` was started on the base revision's filled GDS as soon as the release run had written it, and on the ECO revision's once that was written, each at low priority in its own output folder. On the base revision it took 2 h 15 min (8,106 s) and ended OPEN, every failing item on the rows of ``signoff/pending`` that name this configuration:
+
+.. code-block:: none
+
+   OPEN  drc          3 of 10 items passed, 8106 s
+         pass deck: ran 862 KLayout rules, density
+         fail rule/AFil.g2: 3 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (1600.00, 1530.00), (1780.00, 1200.00), (1780.00, 1530.00)
+         fail rule/M1Fil.h: 2 of ... M2Fil.h: 3 of ... M3Fil.h: 3 of ... M4Fil.h: 2 of ... M5Fil.h: 3 of ...
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+   SIGNOFF PARTIAL cutter_wdu_drc_full (not signed off): 0 passed; open: drc
+
+The kit deck's main rules and its six extra rule sets found no marker, so the Activ fill squares at 0.6 um (AFil.b, 0.42 um) are clean on the release layout. The density items are the windows that reach into the notch, two or three on each layer, and TopMetal2's global density. Against release 1.1.1 (runs/19) the window at x 1,200 to 2,000 um and y 800 to 1,600 um (marker at 1600, 1200), which failed on Metal2, now passes on every layer, and Metal1 and Metal4 also pass the window marked at (1780, 1200). The cause was not looked into; the layout and its fill differ from release 1.1.1's there.
