@@ -414,3 +414,5 @@ The full deck's record
    SIGNOFF PARTIAL cutter_wdu_drc_full (not signed off): 0 passed; open: drc
 
 The kit deck's main rules and its six extra rule sets found no marker, so the Activ fill squares at 0.6 um (AFil.b, 0.42 um) are clean on the release layout. The density items are the windows that reach into the notch, two or three on each layer, and TopMetal2's global density. Against release 1.1.1 (runs/19) the window at x 1,200 to 2,000 um and y 800 to 1,600 um (marker at 1600, 1200), which failed on Metal2, now passes on every layer, and Metal1 and Metal4 also pass the window marked at (1780, 1200). The cause was not looked into; the layout and its fill differ from release 1.1.1's there.
+
+On the ECO revision it took 2 h 14 min (8,058 s) and ended OPEN on the same rows: AFil.g2, Metal1 and Metal4 in two windows, Metal5 in three, Metal2 and Metal3 in four (the large window included, as in release 1.1.1's ECO revision), and TM2.c. The main rules and the six extra rule sets found no marker there either. The ECO revision's fill keeps 2 um clear around 241 nets against the base's 52, because its transition limit is 0.75 ns, and its lowest window is at 27.0% of its block area on Metal2 by the final layout check. The reasons in ``signoff/pending`` now give these figures.

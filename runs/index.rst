@@ -332,6 +332,6 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (kit deck, main rules)
      - 409 cells added or resized, 70.67 mW, clock network 22.19 mW
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18 and 19.
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19 and 20.
 
 RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19) and release 1.2 at commit ``f0f53c9`` (run 20). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of release 1.2's run for both revisions, and the sign-off command's record check compares later runs against them.

@@ -4,7 +4,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 ![Release 1.2, base revision: the eight SRAMs by name, the cells by kind, signal wires, and the notch at the northeast (runs/20)](runs/20-release-base.png)
 
-**Release 1.2** is commit `f0f53c9`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top with a second round on its own routed layout, filled that too, and ran the sign-off command on both revisions and every project check, in 2 h 33 min (runs/20). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. Release 1.2 replaces the clock tree of release 1.1.1: its leaves are sized to their load (mostly `sg13g2_buf_4`), the tree builder's dummy loads are taken out, trunk buffers stand 700 um apart, tree buffers over the fanout limit are split and the early clk_core gate branches are delayed. The clock network now draws 22.2 mW in place of 48.9 mW, and the block 70.7 mW in place of 97.6 mW on the workload. Both sign-off configurations bound both figures at release 1.2's own plus 2%. The figures below come from that run, whose record `runs/signoff.csv` holds. The commits after `f0f53c9` change the documents and the run records only.
+**Release 1.2** is commit `f0f53c9`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top with a second round on its own routed layout, filled that too, and ran the sign-off command on both revisions and every project check, in 2 h 33 min (runs/20). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. Release 1.2 replaces the clock tree of release 1.1.1: its leaves are sized to their load (mostly `sg13g2_buf_4`), the tree builder's dummy loads are taken out, trunk buffers stand 700 um apart, tree buffers over the fanout limit are split and the early clk_core gate branches are delayed. The clock network now draws 22.2 mW in place of 48.9 mW, and the block 70.7 mW in place of 97.6 mW on the workload. Both sign-off configurations bound both figures at release 1.2's own plus 2%. The figures below come from that run, whose record `runs/signoff.csv` holds, and from the full deck on its two filled layouts. The commits after `f0f53c9` change the documents and the run records only.
 
 The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/19 for release 1.1.1's layouts, runs/20 for release 1.2's).
 
@@ -29,7 +29,7 @@ The kit's density rules are left to the chip: they are judged where the layout i
 | Routing, antennas, LVS, DRC (kit deck, main rules) | clean | clean | clean |
 | Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 35.8%, GatPoly 18.1%, Metal1 to Metal5 40.7 to 48.2%, TopMetal1 30.7%; every 800 um window at least 33.2% Activ and 28.3% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 35.8%, Metal1 to Metal5 40.1 to 47.9%; lowest window 27.0% metal; the same items left to the chip |
 | Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.146 ns at slow, hold +0.029 ns at fast, no transition miss | setup +0.172 ns at slow, hold +0.045 ns at fast, no pin over 0.75 ns |
-| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | running on release 1.2's layout; release 1.1.1's record in runs/19 | running; release 1.1.1's record in runs/19 |
+| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | main rules and all six extra rule sets 0 markers, 2 h 15 min; density items left to the chip as listed in `signoff/pending` (runs/20) | the same, 2 h 14 min; Metal2 and Metal3 fail in four notch windows here (runs/20) |
 | Outline | L, notch 30% x 40% at the northeast, at most 4,207,400 um2 | 2,180 x 1,930 um (4,207,400 um2), notch 654 x 772 um, nothing in it | frozen to the base |
 | Utilization | 53% | 49.9% | 50.0% |
 | Pin sides | ADC south; hit, trigger, sync west; AXI north | as specified, none on the notch or east edges | frozen to the base |
@@ -54,7 +54,7 @@ The clock network beside release 1.1.1's, base revision, slow corner with extrac
 
 Closed in release 1.2: the clock network power work. Every target of it is met on the sign-off figures of both revisions, and the ECO's round on its own routed layout closes the misses that an ECO judged on placement estimates left once routed (runs/18). Closed in release 1.1.1: both revisions signed off with the kit's density rules judged at chip level, and the final layout check holding each filled layer's global density over the block's area as well as every window's density over the block's part of it (`tests/flow/bad_final_layout.sh` shows it failing with the Activ, Metal3 or TopMetal1 fill taken out). Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist.
 
-Open: the kit deck with its extra rule sets and density rules on release 1.2's two filled layouts has not ended yet, so the record of the density items that the chip completes is release 1.1.1's (runs/19). The second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
+Open: the second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
