@@ -4,7 +4,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 ![Release 1.2, base revision: the eight SRAMs by name, the cells by kind, signal wires, and the notch at the northeast (runs/20)](runs/20-release-base.png)
 
-**Release 1.2** is commit `f0f53c9`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top with a second round on its own routed layout, filled that too, and ran the sign-off command on both revisions and every project check, in 2 h 33 min (runs/20). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. Release 1.2 replaces the clock tree of release 1.1.1: its leaves are sized to their load (mostly `sg13g2_buf_4`), the tree builder's dummy loads are taken out, trunk buffers stand 700 um apart, tree buffers over the fanout limit are split and the early clk_core gate branches are delayed. The clock network now draws 22.2 mW in place of 48.9 mW, and the block 70.7 mW in place of 97.6 mW on the workload. Both sign-off configurations bound both figures at release 1.2's own plus 2%. The figures below come from that run, whose record `runs/signoff.csv` holds, and from the full deck on its two filled layouts. The commits after `f0f53c9` change the documents and the run records only.
+**Release 1.2** is commit `f0f53c9`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS, repaired it on the routed layout, filled it, built the hold and transition ECO on top with a second round on its own routed layout, filled that too, and ran the sign-off command on both revisions and every project check, in 2 h 33 min (runs/20). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. Release 1.2 replaces the clock tree of release 1.1.1: its leaves are sized to their load (mostly `sg13g2_buf_4`), the tree builder's dummy loads are taken out, trunk buffers stand 700 um apart, tree buffers over the fanout limit are split and the early clk_core gate branches are delayed. The clock network now draws 22.2 mW in place of 48.9 mW, and the block 70.7 mW in place of 97.6 mW on the workload. Both sign-off configurations bound both figures at release 1.2's own plus 2%. The figures below come from that run, whose record `runs/signoff.csv` holds, and from the full deck on its two filled layouts. The commits after `f0f53c9` change only the documents, the run records and the reasons in `signoff/pending`.
 
 The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/19 for release 1.1.1's layouts, runs/20 for release 1.2's).
 
