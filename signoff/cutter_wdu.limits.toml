@@ -85,9 +85,10 @@ load_ff = 10
 figure = "bench_window_cycles"
 max = 1042
 
-# outline at RTL freeze: a 2,180 x 1,930 um bounding box, L-shaped with the
-# 30% x 40% notch at the northeast, sized for at most 53% utilization of the
-# L-shaped core through closure and the ECO
+# outline at 53% utilization: release 1.2's cells and SRAMs (1,823,205 um2),
+# about 11,000 um2 of spare cells and the ECO's 3,600 um2 over 53% need a
+# 3,467,500 um2 L-shaped core, which a bounding box of about 2,124 x 1,880 um
+# gives inside the 5 um margins, with the 30% x 40% notch at the northeast
 [[goal]]
 figure = "die_area_um2"
-max = 4207400
+max = 3994000

@@ -30,8 +30,8 @@ The kit's density rules are left to the chip: they are judged where the layout i
 | Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 35.8%, GatPoly 18.1%, Metal1 to Metal5 40.7 to 48.2%, TopMetal1 30.7%; every 800 um window at least 33.2% Activ and 28.3% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 35.8%, Metal1 to Metal5 40.1 to 47.9%; lowest window 27.0% metal; the same items left to the chip |
 | Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.146 ns at slow, hold +0.029 ns at fast, no transition miss | setup +0.172 ns at slow, hold +0.045 ns at fast, no pin over 0.75 ns |
 | Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | main rules and all six extra rule sets 0 markers, 2 h 15 min; density items left to the chip as listed in `signoff/pending` (runs/20) | the same, 2 h 14 min; Metal2 and Metal3 fail in four notch windows here (runs/20) |
-| Outline | L, notch 30% x 40% at the northeast, at most 4,207,400 um2 | 2,180 x 1,930 um (4,207,400 um2), notch 654 x 772 um, nothing in it | frozen to the base |
-| Utilization | 53% | 49.9% | 50.0% |
+| Outline | L, notch 30% x 40% at the northeast, at most 3,994,000 um2 (53% utilization) | 2,180 x 1,930 um (4,207,400 um2), notch 654 x 772 um, nothing in it: **misses the goal** | frozen to the base, misses the goal |
+| Utilization | 53% | 49.9%: **open** | 50.0%: **open** |
 | Pin sides | ADC south; hit, trigger, sync west; AXI north | as specified, none on the notch or east edges | frozen to the base |
 | Window time, single photoelectron, L = 8 | at most 1,042 cycles | 1,024 cycles | same RTL |
 | Size | about 32,000 cells (limit 64,000) | 52,775 cells without buffers and ties, 7,786 flops | |
@@ -54,7 +54,7 @@ The clock network beside release 1.1.1's, base revision, slow corner with extrac
 
 Closed in release 1.2: the clock network power work. Every target of it is met on the sign-off figures of both revisions, and the ECO's round on its own routed layout closes the misses that an ECO judged on placement estimates left once routed (runs/18). Closed in release 1.1.1: both revisions signed off with the kit's density rules judged at chip level, and the final layout check holding each filled layer's global density over the block's area as well as every window's density over the block's part of it (`tests/flow/bad_final_layout.sh` shows it failing with the Activ, Metal3 or TopMetal1 fill taken out). Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist.
 
-Open: the second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
+Open: the outline. Release 1.2's 4,207,400 um2 bounding box gives 49.9% utilization of the L-shaped core against the specification's 53%, so its outline misses the die-area goal of at most 3,994,000 um2 that 53% gives, with spare cells and the ECO's growth counted. The goal stands in `signoff/pending` for both revisions with release 1.2's figure, so a full sign-off of release 1.2 now reads SIGNOFF OPEN. Release 1.2 stays the delivered state until an outline at 53% is signed off. Also open: the second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
