@@ -20,7 +20,7 @@ namespace eval spares {
   variable tie_fanout 8
 
   # group pitch along a line, and the farthest that a row may lie from one
-  variable pitch_x 280
+  variable pitch_x 300
   variable reach 150.0
 }
 
@@ -112,23 +112,29 @@ foreach band $bands {
   }
 }
 
-# Place groups along each line at the pitch, every other line offset by
-# half of it
-set core [$block getCoreArea]
-set keepout_x [expr {round($outline::keepout_x * $dbu)}]
-set keepout_y [expr {round($outline::keepout_y * $dbu)}]
+# Spread groups evenly along each line, over the rows that the line
+# crosses, with every other line offset by half a step
 set pitch_x [expr {round($spares::pitch_x * $dbu)}]
-set columns [expr {int(ceil(double([$core dx]) / $pitch_x - 0.5))}]
-set first_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch_x) / 2}]
+set search [expr {round(20 * $dbu)}]
 set groups {}
 
 for {set line 0} {$line < [llength $lines]} {incr line} {
   set y [lindex $lines $line]
+  set west 1e18
+  set east -1e18
+  foreach segment $segments {
+    lassign $segment row_y x1 x2 row
+    if {abs($row_y - $y) > $search} continue
+    set west [expr {min($west, $x1)}]
+    set east [expr {max($east, $x2)}]
+  }
+  if {$east < $west} continue
+  set count [expr {max(1, round(($east - $west) / double($pitch_x)))}]
+  set step [expr {($east - $west) / double($count)}]
   set odd [expr {$line % 2}]
-  for {set column 0} {$column < $columns + $odd} {incr column} {
-    set x [expr {$first_x + $column * $pitch_x - $odd * $pitch_x / 2}]
-    if {$x > $keepout_x && $y > $keepout_y} continue
-    set site [spares::find_site $x $y $group_width [expr {round(20 * $dbu)}] [expr {$pitch_x / 2}]]
+  for {set column 0} {$column < $count + $odd} {incr column} {
+    set x [expr {round($west + ($column + 0.5 - 0.5 * $odd) * $step)}]
+    set site [spares::find_site $x $y $group_width $search [expr {round($step / 2)}]]
     if {$site eq ""} continue
     lassign $site row left row_y
     lappend taken [list $row_y $left [expr {$left + $group_width}]]
@@ -192,6 +198,7 @@ foreach inst [$block getInsts] {
 foreach group $groups {
   puts [format "Spares: %s at (%.2f, %.2f)" {*}$group]
 }
+set core [$block getCoreArea]
 set farthest 0.0
 set farthest_at {}
 set half [expr {$group_width / 2.0 / $dbu}]
