@@ -352,7 +352,8 @@ signoff-eco-command: $(ECO_FINAL_DB) $(ECO_FILLED_GDS)
 signoff: $(FINAL_DB)
 	@status=0; \
 	for check in signoff-command check-final-floorplan check-final-layout fill-timing hold-buffers clock-report \
-		scan-shift xcheck eco signoff-eco-command eco-check-final-layout eco-fill-timing scan-shift-eco; do \
+		scan-shift xcheck eco signoff-eco-command eco-check-final-layout eco-check-final-floorplan eco-fill-timing \
+		scan-shift-eco; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

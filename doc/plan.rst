@@ -313,7 +313,7 @@ The tree builder makes each clock's tree with clusters of at most 8 sinks and 50
 
 The tree was planned for power (``runs/``, run 20). In release 1.1 every tree cell was ``sg13g2_buf_16``, and the clock network drew 48.9 mW of the block's 97.6 mW on the workload: 28.3 mW in the 1,117 leaf buffers, 20.9 mW of it inside them, and 3.3 mW in 864 dummy loads. Light leaves and no dummy loads were expected to save about 20 mW, and the longer trunk segments about 2 mW more. Release 1.2's clock network draws 22.2 mW, and the block 70.7 mW.
 
-The skew target for clk_core's registers is 0.85 ns at the slow corner, and the clock report prints it beside the measured figure, with the mean register insertion beside release 1.1.1's 2.429 ns and the SRAM clock pins' lead on the registers' mean beside the 0.5 ns above. Release 1.1's tree, built of ``sg13g2_buf_16`` with a trunk buffer every 300 um, missed the target at 0.905 ns (insertion 1.911 to 2.815 ns). Release 1.2's tree meets it at 0.792 ns (insertion 2.020 to 2.811 ns, mean 2.327 ns), with the SRAM clock pins 0.307 ns ahead of the registers' mean. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics.
+The skew target for clk_core's registers is 0.85 ns at the slow corner with extracted parasitics. The clock report fails when the skew is over it, when the mean register insertion is over release 1.2's 2.327 ns, or when the SRAM clock pins' lead on the registers' mean is outside 0 to 0.5 ns. Each figure is compared as printed, to 1 ps. Release 1.1's tree, built of ``sg13g2_buf_16`` with a trunk buffer every 300 um, missed the target at 0.905 ns (insertion 1.911 to 2.815 ns). Release 1.2's tree meets it at 0.792 ns (insertion 2.020 to 2.811 ns, mean 2.327 ns), with the SRAM clock pins 0.307 ns ahead of the registers' mean. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics.
 
 Every estimate from placement on uses the sign-off corners' wire capacitance (``flow/layer_rc.tcl``: 1.12 times nominal at the slow corner, 0.88 at the fast one). A tenth of the longer nets still route to twice their estimate, so a repair stage after detailed routing extracts the layout, repairs slew, load, setup and hold against it, and routes the changed nets again. SRAM outputs that reach more than 150 um from their pins are driven through a buffer at the pin, since an extracted read-data wire can exceed the macro's 64 fF output limit.
 
@@ -372,7 +372,7 @@ The area follows from the macros and the cells at 53% utilization:
 - Needed core area: (0.72 + 0.95) / 0.53 = 3.15 mm2, plus room for the tree and repair.
 - L-shaped box: W x H - 0.3 W x 0.4 H = 0.88 x 4.207 mm2 = 3.70 mm2, and a core of 3.65 mm2 inside the margins.
 
-The plan's first outline of 1,800 by 1,600 um gave 67% utilization with this netlist and did not route (``runs/``), so the box grew by 17% in each direction, keeping the notch proportions and the row order. At 2,100 by 1,860 um the routed layout came out at 55.1%, because the tree, the repair buffers and the hold buffers took the cells from 0.95 mm2 at global placement to 1.14 mm2. The box then grew by about 3.8% in each direction to 2,180 by 1,930 um, which gives (0.72 + 1.14) / 3.65 = 51% for the same cells and leaves room for the repair with slew margin (``runs/``). Utilization here is always the standard cells (fill aside) and the macros over the L-shaped core inside the 5 um margins, halos included, as the floorplan check counts it.
+The plan's first outline of 1,800 by 1,600 um gave 67% utilization with this netlist and did not route (``runs/``), so the box grew by 17% in each direction, keeping the notch proportions and the row order. At 2,100 by 1,860 um the routed layout came out at 55.1%, because the tree, the repair buffers and the hold buffers took the cells from 0.95 mm2 at global placement to 1.14 mm2. The box then grew by about 3.8% in each direction to 2,180 by 1,930 um, which gives (0.72 + 1.14) / 3.65 = 51% for the same cells and leaves room for the repair with slew margin (``runs/``). Utilization here is always the standard cells (fill aside) and the macros over the L-shaped core inside the 5 um margins, halos included, as the floorplan check counts it. The check holds the placed database to at most 53%, and each revision's final database to 53% to the whole percent (52.5% up to but not including 53.5%).
 
 Macro rows
 ~~~~~~~~~~

@@ -109,6 +109,12 @@ ECO_COUNT_DB ?= $(ECO_ROUTE_DB)
 eco-count:
 	ECO_DB=$(abspath $(ECO_COUNT_DB)) $(ECO_COUNT)
 
+# Floorplan check on the final ECO database, as the base's
+.PHONY: eco-check-final-floorplan
+eco-check-final-floorplan: $(ECO_FINAL_DB)
+	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_final_floorplan CHECK_DB=$(abspath $(ECO_FINAL_DB)) CHECK_ROUTED=1
+
 # Density fill, and timing with the fill as grounded wires, as the base's
 ECO_FILLED_GDS = $(ECO_DIR)/6_filled.gds
 $(eval $(call fill_gds,$(ECO_DIR),$(ECO_VARIANT),eco/func.sdc))

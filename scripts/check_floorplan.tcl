@@ -3,9 +3,11 @@
 # Holds the placed database and the flow's settings to the floorplan and scan
 # targets: utilization over the L-shaped core, the notch, macro rows, halos
 # and orientation, pin sides, routing and supply layers, and scan chains.
+# A final database (CHECK_ROUTED=1) is also held to a utilization band.
 # Seen to fail on a copy of the placed database with u_coef turned R90, a
 # cell moved into the notch and a pin moved to the east edge
-# (tests/flow/bad_inputs.sh).
+# (tests/flow/bad_inputs.sh), and on final databases with cells added or
+# removed (tests/flow/bad_utilization.sh).
 
 source [file join [file dirname [info script]] .. flow outline.tcl]
 
@@ -36,7 +38,9 @@ proc inside {x y x1 y1 x2 y2} {
   return [expr {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2}]
 }
 
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 set utilization_target 53.0
+set utilization_band {52.5 53.5}
 set supply_layer TopMetal1
 set width [expr {round($outline::width * $dbu)}]
 set height [expr {round($outline::height * $dbu)}]
@@ -163,8 +167,23 @@ set l_area [expr {$core_area - $notch_area}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 puts [format "check_floorplan: utilization %.1f%% (cells %.0f um2, macros %.0f um2, L-shaped core %.0f um2), target %.0f%%" \
   $utilization $cell_area $macro_area $l_area $utilization_target]
-if {$utilization > $utilization_target} {
+if {$utilization > $utilization_target && !$routed} {
   fail [format "utilization %.1f%% is over the %.0f%% target" $utilization $utilization_target]
+}
+
+# The final layout must come out at 53% to the whole percent. The figure is
+# compared as printed, to 0.01%.
+if {$routed} {
+  lassign $utilization_band low high
+  set shown [format %.2f $utilization]
+  set band "the band of $low% up to but not including $high%"
+  if {$shown < $low} {
+    fail "utilization $shown% is below $band"
+  } elseif {$shown >= $high} {
+    fail "utilization $shown% is at or above $band"
+  } else {
+    puts "check_floorplan: PASS utilization $shown% is inside $band"
+  }
 }
 
 # Pins: every group on its own stretch of edge, none on the notch or east edges
@@ -278,8 +297,7 @@ foreach net [$block getNets] {
 }
 # A routed database is read only at the final stage, where the notch and
 # layers of its wires are checked on the GDS by check_final_layout.py.
-set routed_allowed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
-if {$signal_wires > 0 && !$routed_allowed} {
+if {$signal_wires > 0 && !$routed} {
   fail "$signal_wires nets carry routing, and this check reads placed databases only"
 }
 puts "check_floorplan: $signal_wires routed signal nets"

@@ -3,6 +3,7 @@
 # Reads a database with a built tree and one mode's SDC, and gives each
 # clock's insertion delay and skew over its register clock pins and its SRAM
 # clock pins, and the worst slew at the pins of the tree, at the slow corner.
+# Fails when clk_core misses its skew, insertion or SRAM lead target.
 # Run in the flow's environment with CHECK_DB and CHECK_SDC, and optionally
 # CHECK_SPEF_SLOW and CHECK_SPEF_FAST (placement parasitics otherwise).
 
@@ -26,14 +27,15 @@ if {[info exists ::env(CHECK_SPEF_SLOW)]} {
 set mode [file rootname [file tail $::env(CHECK_SDC)]]
 puts "clock_report: $mode on [file tail $::env(CHECK_DB)], $parasitics parasitics"
 
-# Register skew targets at the slow corner, from the plan's clock tree section
-set skew_targets [dict create clk_core 0.85]
-# Mean register insertion of release 1.1.1 at the slow corner, extracted
-# (runs/19), which the tree of release 1.2 is to come under, and the lead of
-# the SRAM clock pins on the registers' mean that the plan gives (up to
-# 0.5 ns, runs/08)
-set mean_references [dict create clk_core 2.429]
-set sram_lead_plan 0.5
+# Targets on clk_core at the slow corner: the plan's register skew, release
+# 1.2's mean register insertion with extracted parasitics (runs/20), which
+# no later tree may exceed, and the lead of the SRAM clock pins on the
+# registers' mean that the plan gives (runs/08)
+set target_clock clk_core
+set skew_limit 0.85
+set mean_limit 2.327
+set lead_range {0.0 0.5}
+set figures [dict create skew "" mean "" lead ""]
 
 # Insertion delay and skew by clock and sink kind. Arrivals and slews are
 # the latest over the corners loaded, which is the slow one.
@@ -59,24 +61,25 @@ foreach pass {1} {
       set total 0.0
       foreach value $values { set total [expr {$total + $value}] }
       set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
-      set target ""
-      if {$kind eq "registers" && [dict exists $skew_targets $clock_name]} {
-        set limit [dict get $skew_targets $clock_name]
-        set target [format ", plan's target %.3f ns %s" $limit [expr {$skew <= $limit ? "met" : "missed"}]]
-      }
-      if {$kind eq "registers" && [dict exists $mean_references $clock_name]} {
-        set reference [dict get $mean_references $clock_name]
-        append target [format ", mean against release 1.1.1's %.3f ns: %+.3f ns" $reference \
-          [expr {[dict get $means registers] - $reference}]]
-      }
+      set lead ""
       if {$kind eq "macros" && [dict exists $means registers]} {
-        set lead [expr {[dict get $means registers] - [dict get $means macros]}]
-        append target [format ", SRAM lead on the registers' mean %.3f ns, plan's up to %.3f ns %s" $lead \
-          $sram_lead_plan [expr {$lead <= $sram_lead_plan ? "kept" : "exceeded"}]]
+        set lead [format ", SRAM lead on the registers' mean %.3f ns" \
+          [expr {[dict get $means registers] - [dict get $means macros]}]]
       }
       puts [format "clock_report: %s %-8s %-9s %5d pins, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns%s" \
         $corner $clock_name $kind [llength $values] [lindex $sorted 0] [lindex $sorted end] \
-        [expr {$total / [llength $values]}] $skew $target]
+        [expr {$total / [llength $values]}] $skew $lead]
+    }
+
+    # Figures for the targets
+    if {$clock_name ne $target_clock} continue
+    if {[dict exists $means registers]} {
+      set values [lsort -real [dict get $arrivals registers]]
+      dict set figures skew [expr {[lindex $values end] - [lindex $values 0]}]
+      dict set figures mean [dict get $means registers]
+      if {[dict exists $means macros]} {
+        dict set figures lead [expr {[dict get $means registers] - [dict get $means macros]}]
+      }
     }
   }
 
@@ -103,3 +106,32 @@ foreach corner {slow fast} {
   puts "clock_report: clock latency at the $corner corner"
   report_clock_latency -scenes $corner -digits 3
 }
+
+# Targets. Each figure is compared as printed, to 1 ps, so that a figure
+# printed at its limit passes. A figure that could not be measured fails.
+set failures 0
+proc check_target {name figure low high} {
+  global failures target_clock
+  set limit [expr {$low eq "" ? [format "up to %.3f ns" $high] : [format "%.3f to %.3f ns" $low $high]}]
+  if {$figure eq ""} {
+    set shown "missing, no clock pins found"
+    set verdict FAIL
+  } else {
+    set shown [format "%.3f ns" $figure]
+    set value [format %.3f $figure]
+    set inside [expr {$value <= [format %.3f $high] && ($low eq "" || $value >= [format %.3f $low])}]
+    set verdict [expr {$inside ? "PASS" : "FAIL"}]
+  }
+  if {$verdict eq "FAIL"} { incr failures }
+  puts "clock_report: $target_clock $name $shown, limit $limit, $verdict"
+}
+
+check_target "register skew" [dict get $figures skew] "" $skew_limit
+check_target "mean register insertion" [dict get $figures mean] "" $mean_limit
+check_target "SRAM lead on the registers' mean" [dict get $figures lead] {*}$lead_range
+
+if {$failures > 0} {
+  puts "clock_report: FAIL ($failures of 3 targets)"
+  exit 1
+}
+puts "clock_report: PASS"

@@ -18,8 +18,8 @@ The kit's density rules are left to the chip: they are judged where the layout i
 | Clock network power on the workload | at most 34.0 mW | 22.20 mW | 22.19 mW |
 | Power on the workload | at most 85.0 mW | 70.65 mW | 70.67 mW |
 | clk_core register skew, slow corner, extracted | 0.85 ns | 0.792 ns | frozen to the base |
-| Mean clk_core register insertion, slow corner | below release 1.1.1's 2.429 ns | 2.327 ns | frozen to the base |
-| SRAM clock lead on the registers' mean | up to 0.5 ns | 0.307 ns | frozen to the base |
+| Mean clk_core register insertion, slow corner | at most release 1.2's 2.327 ns | 2.327 ns | frozen to the base |
+| SRAM clock lead on the registers' mean | 0 to 0.5 ns | 0.307 ns | frozen to the base |
 | Clock-pin slew at typical | 150 ps | 63.2 ps | 63.2 ps |
 | Port registers near the mean clock arrival | 500 ps | 257 ps | 261 ps |
 | ADC, trigger, sync, hit stream and AXI budgets | 2.45, 3.5, 3.15 and 7.7 ns | met in the SDC's budgets | met |
