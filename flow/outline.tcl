@@ -1,9 +1,11 @@
 # Cutter-WDU outline
 
 namespace eval outline {
-  # bounding box, resized after the first synthesis of the real RTL
+  # Bounding box at 53% utilization. Release 1.2 gave back the height of
+  # channels M, U and N, whose ends were empty, and kept the width of the
+  # central gaps, which held the densest logic.
   variable width 2180.0
-  variable height 1930.0
+  variable height 1832.0
 
   # notch of the ADC reference and clock generator, as fractions of the box
   variable notch_width_fraction 0.3
@@ -22,9 +24,10 @@ namespace eval outline {
   variable sram_1p_width 416.64
   variable sram_1p_height 118.78
 
-  # Channels M and U share the height between Rows 1 and 3 in the planned
-  # ratio of 310 to 230 um. The cross channel keeps its planned height.
-  variable channel_m_share [expr {310.0 / (310.0 + 230.0)}]
+  # Channels M and U share the height between Rows 1 and 3 in the ratio of
+  # 300 to 240 um, which evens out their densities (release 1.2: 37.9% and
+  # 44.8%). The cross channel keeps its planned height.
+  variable channel_m_share [expr {300.0 / (300.0 + 240.0)}]
   variable cross_channel 160.0
   variable edge_clearance 20.0
   variable pin_halo 40.0

@@ -163,6 +163,53 @@ foreach inst [$block getInsts] {
   incr taps_moved
 }
 puts "post_cts: $taps_moved last-level tree buffers moved to their leaves"
+
+# Take the detours out of the H-tree's inner levels. The builder puts each
+# level's buffer at the centre of its region, empty rows included, and on
+# the 53% outline one such buffer sat in channel N's empty northwest corner,
+# 450 um off the way from its parent to its children: its 60 registers came
+# 0.5 ns later than the rest. A buffer whose parent-to-children route runs
+# more than 250 um longer through it moves to the nearest point of the box
+# between its parent and its children's centre. Deeper levels go first.
+proc cutter_driver_location {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [[$other getInst] getLocation] }
+  }
+  return ""
+}
+
+set inner {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_\d+_0_} [$inst getName] -> level]} { lappend inner [list $level $inst] }
+}
+set detours_taken 0
+foreach entry [lsort -integer -decreasing -index 0 $inner] {
+  set inst [lindex $entry 1]
+  set parent [cutter_driver_location [$inst findITerm A]]
+  if {$parent eq ""} continue
+  set count 0; set cx 0.0; set cy 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set cx [expr {$cx + $x}]; set cy [expr {$cy + $y}]
+    incr count
+  }
+  if {$count == 0} continue
+  set cx [expr {round($cx / $count)}]; set cy [expr {round($cy / $count)}]
+  lassign $parent px py
+  lassign [$inst getLocation] x y
+  set detour [expr {abs($px - $x) + abs($py - $y) + abs($x - $cx) + abs($y - $cy) - abs($px - $cx) - abs($py - $cy)}]
+  if {$detour <= 250 * $dbu} continue
+  set nx [expr {min(max($x, min($px, $cx)), max($px, $cx))}]
+  set ny [expr {min(max($y, min($py, $cy)), max($py, $cy))}]
+  $inst setLocation $nx $ny
+  $inst setPlacementStatus PLACED
+  incr detours_taken
+  puts [format "post_cts: %s moved from (%.0f, %.0f) to (%.0f, %.0f), %.0f um shorter" [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$nx / double($dbu)}] [expr {$ny / double($dbu)}] \
+    [expr {$detour / double($dbu)}]]
+}
+puts "post_cts: $detours_taken inner tree buffers moved off their detours"
 estimate_parasitics -placement
 set leaf_sizes [dict create]
 foreach inst [$block getInsts] {
@@ -186,7 +233,10 @@ puts "post_cts: $dummy_loads dummy loads taken out, leaf buffers sized:\
 # gates come out earliest. Each clk_core gate whose earliest register
 # arrives more than 0.05 ns before the free registers' first percentile gets
 # sg13g2_buf_16 stages at its clock input, one at a time, until it is within
-# 0.05 ns of that point, with eight stages at most.
+# 0.05 ns of that point, with eight stages at most. A stage that would make
+# the branch's latest register later than the latest free register is left
+# out: on the 53% outline the filter's lane branch spans 0.5 ns, and its
+# fourth stage set the block's skew.
 proc cutter_gate_arrivals {gate} {
   set values {}
   set queue [list [[$gate findITerm GCLK] getNet]]
@@ -224,9 +274,9 @@ proc cutter_free_first_percentile {} {
     if {!$gated} { lappend values [get_property $pin arrival_max_rise] }
   }
   set values [lsort -real $values]
-  return [lindex $values [expr {[llength $values] / 100}]]
+  return [list [lindex $values [expr {[llength $values] / 100}]] [lindex $values end]]
 }
-set free_low [cutter_free_first_percentile]
+lassign [cutter_free_first_percentile] free_low free_high
 set gate_stages 0
 proc cutter_clock_root {iterm} {
   set net [$iterm getNet]
@@ -245,7 +295,10 @@ foreach gate [$block getInsts] {
   set arrivals [cutter_gate_arrivals $gate]
   if {[llength $arrivals] == 0} continue
   set stage 0
+  set step 0.10
   while {[lindex $arrivals 0] < $free_low - 0.05 && $stage < 8} {
+    if {[lindex $arrivals end] + $step > $free_high} break
+    set before [lindex $arrivals 0]
     lassign [$gate getLocation] gx gy
     set clock_net [[$gate findITerm CLK] getNet]
     insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$clock_net getName]] \
@@ -257,12 +310,14 @@ foreach gate [$block getInsts] {
     incr gate_stages
     estimate_parasitics -placement
     set arrivals [cutter_gate_arrivals $gate]
+    set step [expr {[lindex $arrivals 0] - $before}]
   }
   if {$stage} {
     puts [format "post_cts: %d stages before %s, earliest register now %.3f ns against %.3f ns" $stage [$gate getName] [lindex $arrivals 0] $free_low]
   }
 }
-puts [format "post_cts: %d clock gate delay stages, free registers' first percentile %.3f ns" $gate_stages $free_low]
+puts [format "post_cts: %d clock gate delay stages, free registers' first percentile %.3f ns, latest %.3f ns" \
+  $gate_stages $free_low $free_high]
 
 # Buffer the register clock pins that the tree left on long trunk wires. A
 # sink placed far from its cluster can hang on a trunk net that spans a

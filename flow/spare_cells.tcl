@@ -19,9 +19,9 @@ namespace eval spares {
   variable tie_master sg13g2_tielo
   variable tie_fanout 8
 
-  # group pitch along a line, and the farthest that a row may lie from one
-  variable pitch_x 300
-  variable reach 150.0
+  # group pitch along a line, and half the greatest spacing of lines in a band
+  variable pitch_x 250.0
+  variable reach 125.0
 }
 
 set block [ord::get_db_block]
@@ -90,7 +90,7 @@ proc spares::find_site {x y span search shift} {
 }
 
 # Lines of groups, by band of rows from the south: each macro row's gaps,
-# and the channels between the rows, which get one line per 300 um of
+# and the channels between the rows, which get one line per 250 um of
 # height
 set pin_halo $outline::pin_halo
 set side_halo $outline::side_halo

@@ -72,6 +72,8 @@ die = None
 rows = []
 cells = {"sequential": [], "buffer": [], "logic": []}
 srams = []
+spares = {}
+spare_name = re.compile(r"^(spare_g\d+)_")
 wires = []
 unknown = set()
 section = None
@@ -133,6 +135,9 @@ with open(def_file) as source:
                 srams.append((name, master, box))
             else:
                 cells[group].append(box)
+            spare = spare_name.match(name)
+            if spare:
+                spares[spare.group(1)] = spares.get(spare.group(1), pya.Box()) + box
 
         elif section == "nets":
             if head not in ("+", "NEW"):
@@ -158,7 +163,8 @@ if unknown:
     print(f"layout_png: FAIL masters or sites without a LEF size: {' '.join(sorted(unknown))}")
     sys.exit(1)
 placed_count = sum(len(boxes) for boxes in cells.values())
-report(f"{def_file}: {len(rows)} rows, {placed_count} cells, {len(srams)} SRAMs, {len(wires)} wire segments")
+report(f"{def_file}: {len(rows)} rows, {placed_count} cells, {len(srams)} SRAMs, {len(spares)} spare groups, "
+       f"{len(wires)} wire segments")
 
 # Build a flat picture layout, one layer for each thing drawn
 layout = pya.Layout()
@@ -222,6 +228,11 @@ for name, master, box in srams:
     label(short_name(name), 22 * um, pya.Point(centre.x, centre.y + 14 * um), "sram_text")
     label(kind_text, 16 * um, pya.Point(centre.x, centre.y - 22 * um), "sram_text")
 
+# Ring each spare cell group
+for box in spares.values():
+    ring = box.enlarged(18 * um, 18 * um)
+    insert("spare", pya.Region(ring) - pya.Region(ring.enlarged(-6 * um, -6 * um)))
+
 # Hatch the notch around a legend with the title, the colours and a scale
 x = notch.left + 90 * um
 y = notch.top - 110 * um
@@ -231,9 +242,10 @@ if title:
 label(f"notch {notch.width() / um:.0f} x {notch.height() / um:.0f} um", 22 * um, pya.Point(x, y), "text", False)
 y -= 60 * um
 legend = [("sequential", "flip-flops and latches"), ("buffer", "buffers and inverters"),
-          ("logic", "other logic"), ("rows", "empty rows and fill"), ("wires", "signal wires"), ("sram", "SRAM")]
+          ("logic", "other logic"), ("rows", "empty rows and fill"), ("wires", "signal wires"), ("sram", "SRAM"),
+          ("spare", "spare cell group")]
 for name, text in legend:
-    if name == "wires" and not wires:
+    if (name == "wires" and not wires) or (name == "spare" and not spares):
         continue
     insert(name, pya.Box(x, y - 14 * um, x + 40 * um, y + 14 * um))
     label(text, 22 * um, pya.Point(x + 60 * um, y), "text", False)
@@ -279,6 +291,7 @@ colours = {
     "sram": 0x4b5563,
     "sram_edge": 0x1f2937,
     "sram_text": 0xffffff,
+    "spare": 0xd0157a,
     "panel_edge": 0x9a9a9a,
     "text": 0x303030,
     "edge": 0x202020,
