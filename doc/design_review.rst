@@ -5,7 +5,7 @@ The plan was reviewed before any design work. The reviewers had only the require
 
 After `Cutter-WDU interface <interface.rst>`__ was written, a second set of cases was worked through the plan in the same way, which gave rows 13 to 17. The fixes are part of the interface and of `Cutter-WDU plan <plan.rst>`__. Any later change to the architecture is reviewed in the same way and added here. Three such changes followed the first synthesis and routing trials: the outline grew from 1,800 by 1,600 um to 2,100 by 1,860 um and then to 2,180 by 1,930 um, the cross channel from 109 to 162 um, and the clock tree's ending changed (early SRAM clocks and a delayed clk_cfg). They were reviewed in the same way with the requirement and the plan alone, which gave rows 18 and 19. The reviewers found no fault in the cross channel, the notch, the row stack or the pin ranges, and the early SRAM clock left the read path 1.2 ns and every SRAM input still needing one delay cell.
 
-The clock network power work of release 1.2 was reviewed once by reading, against the project as of release 1.1, for faults between the clock tree, the ECO and the sign-off, which gave rows 20 to 24. Each is answered in how that work was done.
+The clock network power work of release 1.2 was reviewed once by reading, against the project as of release 1.1, for faults between the clock tree, the ECO and the sign-off, which gave rows 20 to 24. Each is answered in how that work was done. The area recovery of release 1.3 (the outline moved to 53% utilization, with spare cells in the base) was reviewed once by reading in the same way, against the project as of release 1.2, for faults between the outline, the spare cells, the ECO revision and the checks, which gave rows 25 to 30.
 
 The last column names the testbench run (described in `Cutter-WDU verification <verification.rst>`__) or the layout run in ``runs/`` that shows the fix.
 
@@ -138,3 +138,33 @@ The last column names the testbench run (described in `Cutter-WDU verification <
      - not graded
      - The ECO runs a second round on its own routed layout with extracted parasitics and the same margins, and routes again only what that round changes (``eco/eco.mk``).
      - ``runs/`` 20, release run
+   * - 25
+     - A die-area bound taken from release 1.2's cells alone (3,962,000 um2) puts the base at 53.2 to 53.3% once 0.5 to 1% of spares are added, and the ECO revision at up to 53.4%, which leaves 0.2 to 0.7% of cell area for any other growth before the 53.5% edge of the band. No aspect ratio recovers it, and the outline may not grow.
+     - not graded
+     - The bound counts the spares and the ECO's growth: at most 3,994,000 um2, a 3,467,500 um2 L-shaped core by the floorplan check's count. The chosen 2,180 by 1,832 um box gives 3,466,384 um2.
+     - ``runs/`` 21, floorplan check on both final databases
+   * - 26
+     - Spare flops with their clocks tied off appear in the placed database, where CI's constraint check (``check_setup``) reports them as unclocked registers, so every landing fails from then on.
+     - not graded
+     - The constraint check exempts exactly the spare flops by group name, prints their count, and still fails on any other unclocked register, as seen on a functional flop with its clock cut.
+     - ``scripts/check_constraints.tcl``, ``tests/flow/bad_spares.sh``
+   * - 27
+     - ``dont_touch`` stops resizing and removal, not movement: detailed placement, its improvement pass, the tree's legalization and the repairs move placed cells, so a check that spares stay in their groups can trip at the end of the release run.
+     - not graded
+     - Spares are placed FIXED on legal sites when they are made, and the spare check compares the final databases with those places.
+     - ``scripts/check_spares.tcl`` in ``make signoff``, ``runs/`` 21
+   * - 28
+     - ``make signoff`` ran the floorplan check only on the base's final database, so the utilization band was never held on the ECO revision, the one nearest its upper edge.
+     - not graded
+     - The band (52.5% up to 53.5%) is held on both revisions' final databases, and the check is seen failing on each side of it.
+     - ``tests/flow/bad_utilization.sh``, ``runs/`` 21
+   * - 29
+     - The clock report only printed, and still compared mean insertion with release 1.1.1's 2.429 ns, so a tree that missed the skew target or gave insertion back passed every project check.
+     - not graded
+     - The reference is release 1.2's 2.327 ns, and the report fails on skew over 0.85 ns, mean insertion over 2.327 ns or an SRAM lead outside 0 to 0.5 ns, seen failing once on each.
+     - ``tests/flow/bad_clock_report.sh``, ``runs/`` 21
+   * - 30
+     - Once the tightened limits are copied in, a full sign-off of the delivered release reads SIGNOFF FAIL on the die-area goal with no pending row, while the requirement keeps every miss in the pending list with its figure.
+     - not graded
+     - The goal is listed in ``signoff/pending`` for both configurations with release 1.2's figure in the same commit as the copy, until release 1.3 is declared.
+     - ``signoff/pending``

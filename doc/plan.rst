@@ -358,21 +358,36 @@ All flops are muxed-D scan flops (``sg13g2_sdfrbpq_1``), stitched into eight cha
 Floorplan
 ---------
 
-The outline was sized from the first synthesis of the full RTL. The figures below are those of ``flow/outline.tcl``, which derives every position from the bounding box.
+The figures below are those of ``flow/outline.tcl``, which derives every position from the bounding box.
 
 Outline
 ~~~~~~~
 
-The outline is an L. With a bounding box of W by H, the northeast notch of 0.3 W by 0.4 H is left to the chip's ADC reference and clock generator. No cells, wires or grid are placed in it. The block is W = 2,180 um by H = 1,930 um, and the notch is 654 by 772 um (x 1,526 to 2,180, y 1,158 to 1,930). Coordinates below are in um from the die's southwest corner and are rounded. Rows stay 5 um inside the die edge and the notch.
+The outline is an L. With a bounding box of W by H, the northeast notch of 0.3 W by 0.4 H is left to the chip's ADC reference and clock generator. No cells, wires or grid are placed in it. The block is W = 2,180 um by H = 1,832 um, and the notch is 654 by 733 um (x 1,526 to 2,180, y 1,099 to 1,832). Coordinates below are in um from the die's southwest corner and are rounded. Rows stay 5 um inside the die edge and the notch.
 
-The area follows from the macros and the cells at 53% utilization:
+Utilization is the standard cells (fill aside) and the macros over the L-shaped core inside the 5 um margins, as the floorplan check counts it. The area follows from release 1.2's routed layout at 53%:
 
-- Macros: seven 2P at 702.8 x 137.0 um (96,267 um2 each) and one 1P at 416.6 x 118.8 um (49,488 um2), 0.72 mm2 in total.
-- Cells: 0.95 mm2 at global placement, about 57,000 cells without ABC's buffers (the trial synthesis is in ``runs/``). Scan is already in, while the clock tree and hold repair come on top.
-- Needed core area: (0.72 + 0.95) / 0.53 = 3.15 mm2, plus room for the tree and repair.
-- L-shaped box: W x H - 0.3 W x 0.4 H = 0.88 x 4.207 mm2 = 3.70 mm2, and a core of 3.65 mm2 inside the margins.
+- Macros: seven 2P at 702.8 x 137.0 um (96,267 um2 each) and one 1P at 416.6 x 118.8 um (49,488 um2), 723,355 um2 in all.
+- Cells: 1,099,850 um2 in release 1.2's final base layout, with the tree, the repair and the hold buffers in.
+- Spare cells: about 11,000 um2 (see *Spare cells* below).
+- ECO growth: about 3,600 um2, what release 1.2's ECO added.
+- L-shaped core: (723,355 + 1,099,850 + 11,000 + 3,600) / 0.53 = 3,467,500 um2.
 
-The plan's first outline of 1,800 by 1,600 um gave 67% utilization with this netlist and did not route (``runs/``), so the box grew by 17% in each direction, keeping the notch proportions and the row order. At 2,100 by 1,860 um the routed layout came out at 55.1%, because the tree, the repair buffers and the hold buffers took the cells from 0.95 mm2 at global placement to 1.14 mm2. The box then grew by about 3.8% in each direction to 2,180 by 1,930 um, which gives (0.72 + 1.14) / 3.65 = 51% for the same cells and leaves room for the repair with slew margin (``runs/``). Utilization here is always the standard cells (fill aside) and the macros over the L-shaped core inside the 5 um margins, halos included, as the floorplan check counts it. The check holds the placed database to at most 53%, and each revision's final database to 53% to the whole percent (52.5% up to but not including 53.5%).
+The core is the bounding box less the margins and the notch, (W - 10) x (H - 10) - 0.3 W x 0.4 H. The floorplan check holds the placed database to at most 53% and each revision's final database to 53% to the whole percent (52.5% up to but not including 53.5%).
+
+How the width and height were chosen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's box of 2,180 by 1,930 um gave 49.9%. Its final layout (``runs/``, run 21) shows where the room was:
+
+- Channels M and U were dense in their central column between the macros (58 to 61%) and nearly empty at their ends over and under the SRAMs (below 25% density west of x 450 and east of x 1,700 in channel M). Channel N was empty above y 1,750 and west of the hit FIFO's middle. The central gaps of Rows 2 to 4 and the cross channel were the densest parts of the block (54 to 66%).
+- At global route the busiest cuts were the Row 4 gap (70% of its vertical capacity) and the cross channel's west mouth (78%), with no gcell over capacity.
+
+A narrower box takes a full-height strip out of the central column, because the SRAMs keep their size and their place at the edges. That strip holds about 940 um2 of cells per um of width, and it narrows the Row 4 gap, whose wire use would reach 78% at 2,124 um and 89% at 2,069 um. A lower box takes full-width strips out of channels M, U and N in the ratio 0.34 : 0.26 : 0.40, which are the emptiest rows in the block, and leaves the gaps and the cross channel as they are. The width therefore stays at 2,180 um, and the height falls to 1,832 um, which gives a 3,993,760 um2 box and a 3,466,384 um2 core.
+
+Channel U was denser than channel M in release 1.2 (44.8% against 37.9%), so the height between Rows 1 and 3 is now shared 300 to 240 rather than 310 to 230. The cross channel keeps 160 um and the macros keep 20 um from the west and east core edges, because the cross channel's mouth and the Row 4 gap are where the wiring is busiest.
+
+Three outlines were placed and routed globally before this one was chosen (``runs/``, run 21): 2,124 by 1,880 um (release 1.2's aspect ratio) and 2,080 by 1,920 um both put an H-tree buffer into an empty corner and routed more wire, while 2,180 by 1,832 um kept the tree's skew, insertion and power at release 1.2's level.
 
 Macro rows
 ~~~~~~~~~~
@@ -391,31 +406,31 @@ The SRAMs have all signal pins on one long edge and their power pins on Metal4 v
      - ``g_ring[0].u_ring`` west, ``g_ring[1].u_ring`` east
      - north (MX), channel M
    * - Channel M
-     - 145 to 567
+     - 145 to 522
      - Capture x4, ring wrappers, filter
      -
    * - Row 2
-     - 567 to 704
+     - 522 to 659
      - ``g_ring[2].u_ring`` west, ``g_ring[3].u_ring`` east
      - south (R0), channel M
    * - Channel U
-     - 704 to 1,013
+     - 659 to 956
      - Unfolder, work buffer wrappers
      -
    * - Row 3
-     - 1,013 to 1,150
+     - 956 to 1,093
      - ``u_work_even_buffer`` west, ``u_work_odd_buffer`` east, below the notch
      - south (R0), channel U
    * - Cross channel
-     - 1,150 to 1,312
+     - 1,093 to 1,255
      - Traffic between Row 3's gap and channel N, west of the notch
      -
    * - Row 4
-     - 1,312 to 1,449
+     - 1,255 to 1,392
      - ``u_hit_fifo`` at the west edge, ``u_coef_store`` at x 1,104 to 1,521, flush with the notch
      - north (MX), channel N
    * - Channel N
-     - 1,449 to 1,924
+     - 1,392 to 1,826
      - Register interface, hit stream, coefficient store arbiter, time base
      -
 
@@ -434,6 +449,15 @@ Power grid
 ~~~~~~~~~~
 
 The grid has Metal1 followpins joined directly to vertical TopMetal1 straps (3.0 um wide, 75.6 um pitch), and horizontal Metal5 straps (2.0 um wide, 20 um pitch) over the SRAMs that join their Metal4 power pins to TopMetal1. The TopMetal1 straps are the block's supply pins. The grid stops at the notch. The core has no Metal5 straps, because next to them pdngen could not place the rails' via stacks up to TopMetal1 (PDN-0179), and a layer parallel to the rails adds little to them.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed in the base so that a later RTL fix can be made in metal only. Each group holds what a small fix in this design needs: one 2-input NAND (``sg13g2_nand2_1``), one 2-input NOR (``sg13g2_nor2_1``), two inverters (``sg13g2_inv_1``), an AND-OR (``sg13g2_a21o_1``), an OR-AND (``sg13g2_o21ai_1``, the kit's only one, inverting), an XOR (``sg13g2_xor2_1``), a 2:1 mux (``sg13g2_mux2_1``), a buffer of drive 4 (``sg13g2_buf_4``) and the core's scan flop with reset (``sg13g2_sdfrbpq_1``). The group's 23 inputs are tied low by three ``sg13g2_tielo`` cells, at most eight inputs each, inside the library's fanout limit. A group is 47.5 um of one row, 180 um2.
+
+The groups are placed after global placement on lines across the block: one line through each macro row's gaps at the row's mid-height, and in each channel one line for every 250 um of its height (two in channel M, one in channel U, one in the cross channel and two in channel N). Along each line the groups are spread evenly about 250 um apart over the rows that the line crosses, and every other line is offset by half a step. On this outline that gives 60 groups and 10,778 um2, about 1% of the cell area, and no row point lies more than 158 um from a group. ``flow/spare_cells.tcl`` prints each group's name and place.
+
+Spare inputs are tied and outputs left open. The gates, ties and tie nets are ``dont_touch``, which stops sizing and removal. Every spare is placed FIXED on a legal site when it is made, because ``dont_touch`` does not stop detailed placement, the tree's legalization or the repairs from moving a cell. The spare flops are left without ``dont_touch``, which would stop the tree builder, and their clock, scan inputs and reset are tied low, so they hold 0 outside every scan chain and every clock tree. The constraint check exempts exactly these flops from its unclocked-register rule, the scan check names them as outside the chains, and a project check on both revisions' final databases fails if a spare was removed, moved or connected.
 
 Layers
 ~~~~~~
