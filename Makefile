@@ -332,6 +332,13 @@ clock-report: $(FINAL_DB)
 			CHECK_SPEF_SLOW=$(abspath $(ROUTED_DIR))/slow.spef CHECK_SPEF_FAST=$(abspath $(ROUTED_DIR))/fast.spef || exit 1; \
 	done
 
+# Spare cells of a final database against the placement that created them
+SPARES_CHECK = CHECK_REF_DB=$(abspath $(PLACE_DB)) openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+.PHONY: check-spares
+check-spares: $(FINAL_DB)
+	CHECK_DB=$(abspath $(FINAL_DB)) $(SPARES_CHECK)
+
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
@@ -351,8 +358,8 @@ signoff-eco-command: $(ECO_FINAL_DB) $(ECO_FILLED_GDS)
 # base's checks to run.
 signoff: $(FINAL_DB)
 	@status=0; \
-	for check in signoff-command check-final-floorplan check-final-layout fill-timing hold-buffers clock-report \
-		scan-shift xcheck eco signoff-eco-command eco-check-final-layout eco-fill-timing scan-shift-eco; do \
+	for check in signoff-command check-final-floorplan check-final-layout check-spares fill-timing hold-buffers clock-report \
+		scan-shift xcheck eco signoff-eco-command eco-check-final-layout eco-check-spares eco-fill-timing scan-shift-eco; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

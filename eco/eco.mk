@@ -109,6 +109,11 @@ ECO_COUNT_DB ?= $(ECO_ROUTE_DB)
 eco-count:
 	ECO_DB=$(abspath $(ECO_COUNT_DB)) $(ECO_COUNT)
 
+# Spare cells of the final ECO database against the base's placement
+.PHONY: eco-check-spares
+eco-check-spares: $(ECO_FINAL_DB)
+	CHECK_DB=$(abspath $(ECO_FINAL_DB)) $(SPARES_CHECK)
+
 # Density fill, and timing with the fill as grounded wires, as the base's
 ECO_FILLED_GDS = $(ECO_DIR)/6_filled.gds
 $(eval $(call fill_gds,$(ECO_DIR),$(ECO_VARIANT),eco/func.sdc))

@@ -92,10 +92,19 @@ switch $::env(FAULT) {
       [expr {[$die xMax] - $pin_width}] [expr {[$die yMax] / 4}] [$die xMax] [expr {[$die yMax] / 4 + $pin_width}]
     puts "moved adc_data\[0\] to the east edge"
   }
+  unclocked {
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+        puts "cut the clock of [$inst getName]"
+        break
+      }
+    }
+  }
 }
 write_db $::env(BROKEN)
 TCL
-for fault in rotated unpowered misplaced; do
+for fault in rotated unpowered misplaced unclocked; do
   PLACED=$placed FAULT=$fault BROKEN=$work/$fault.odb openroad -no_init -exit "$work/break.tcl" >"$work/$fault.break.log" 2>&1 ||
     echo "bad_inputs: could not make $fault.odb (see $work/$fault.break.log)"
 done
@@ -105,6 +114,7 @@ expect_failure rotated_floorplan "R90" check-floorplan CHECK_DB="$PWD/$work/rota
 expect_failure unpowered_cell "is unconnected" check-supply CHECK_DB="$PWD/$work/unpowered.odb"
 expect_failure cell_in_notch "in the notch" check-floorplan CHECK_DB="$PWD/$work/misplaced.odb"
 expect_failure pin_on_east_edge "east edge" check-floorplan CHECK_DB="$PWD/$work/misplaced.odb"
+expect_failure unclocked_flop "unclocked register/latch" check-constraints CHECK_DB="$PWD/$work/unclocked.odb" MODE_SDCS=constraints/func.sdc
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

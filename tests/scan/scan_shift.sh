@@ -5,7 +5,11 @@
 # after clock tree synthesis, a script moved the SCD pin of the 502nd flop of
 # chain 4 from the Q net of the 501st flop to that of the 500th. Chain 4 then
 # failed with 129 of 257 bits wrong, scan_out[4] carried scan_in[4] after 893
-# cycles instead of 894, and the other seven chains passed.
+# cycles instead of 894, and the other seven chains passed. Seen failing
+# before compilation on two copies of a netlist with spare cells written
+# after clock tree synthesis, one with the SCE pin of spare_g00_flop on
+# scan_en and one with spare_g01_flop renamed, which left a scan flop
+# outside every chain.
 
 set -euo pipefail
 
@@ -38,6 +42,7 @@ done
 # Read the chain lengths from the report
 mapfile -t lengths < <(awk '/^#/ {next} NF == 0 {exit} {print $1, $3}' "$report")
 plusargs=()
+chained=0
 for chain in 0 1 2 3 4 5 6 7; do
   length=""
   for line in "${lengths[@]}"; do
@@ -52,8 +57,87 @@ for chain in 0 1 2 3 4 5 6 7; do
     exit 1
   fi
   plusargs+=("+length$chain=$length")
+  chained=$((chained + length))
 done
 echo "Scan: chain lengths ${plusargs[*]}"
+
+# Count the netlist's scan flops against the chains. The spare flops stay
+# outside them, so each of their inputs must be on a tie-low net.
+echo "Scan: counting the scan flops of $netlist"
+awk -v chained="$chained" '
+  BEGIN {
+    split("CLK D SCD SCE RESET_B", names, " ")
+    for (i in names) inputs[names[i]] = 1
+  }
+
+  function pin_net(text, pin,    start, rest, net) {
+    start = index(text, "." pin "(")
+    if (start == 0) return ""
+    rest = substr(text, start + length(pin) + 2)
+    net = substr(rest, 1, index(rest, ")") - 1)
+    gsub(/^[ \t]+|[ \t]+$/, "", net)
+    return net
+  }
+
+  { statement = statement " " $0 }
+  !/;/ { next }
+  {
+    text = statement
+    statement = ""
+    sub(/^[ \t]+/, "", text)
+    split(text, words, /[ \t]+/)
+    cell = words[1]
+    name = words[2]
+    if (cell == "sg13g2_tielo" && pin_net(text, "L_LO") != "") {
+      tie_low[pin_net(text, "L_LO")] = 1
+    } else if (cell ~ /^sg13g2_sdf/) {
+      flops++
+      if (name ~ /^spare_g[0-9]+_flop$/) {
+        spares++
+        spare_name[spares] = name
+        spare_cell[spares] = cell
+        for (pin in inputs) spare_net[spares, pin] = pin_net(text, pin)
+      }
+    }
+  }
+
+  END {
+    if (flops == 0) {
+      print "Scan: no scan flops in the netlist" > "/dev/stderr"
+      exit 1
+    }
+    printf "Scan: the netlist holds %d scan flops, %d of them spare flops, and the chains %d\n", flops, spares, chained
+    if (spares > 0) {
+      list = ""
+      for (i = 1; i <= spares; i++) list = list " " spare_name[i]
+      printf "Scan: spare flops outside the chains (clock, scan inputs and reset tied low, kept for metal-only fixes):%s\n", list
+    }
+    fflush()
+
+    bad = 0
+    for (i = 1; i <= spares; i++) {
+      if (spare_cell[i] != "sg13g2_sdfrbpq_1") {
+        printf "Scan: spare flop %s is %s, not sg13g2_sdfrbpq_1\n", spare_name[i], spare_cell[i] > "/dev/stderr"
+        bad++
+      }
+      for (pin in inputs) {
+        net = spare_net[i, pin]
+        if (!(net in tie_low)) {
+          printf "Scan: %s of spare flop %s is on %s, not on a tie-low net\n", pin, spare_name[i], (net == "" ? "no net" : net) > "/dev/stderr"
+          bad++
+        }
+      }
+    }
+    if (flops - spares != chained) {
+      printf "Scan: %d scan flops besides the spares, but the chains hold %d\n", flops - spares, chained > "/dev/stderr"
+      bad++
+    }
+    exit (bad > 0)
+  }
+' "$netlist" || {
+  echo "FAIL"
+  exit 1
+}
 
 mkdir -p "$work"
 cd "$work"
