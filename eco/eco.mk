@@ -115,6 +115,11 @@ eco-check-final-floorplan: $(ECO_FINAL_DB)
 	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=check_final_floorplan CHECK_DB=$(abspath $(ECO_FINAL_DB)) CHECK_ROUTED=1
 
+# Spare cells of the final ECO database against the base's placement
+.PHONY: eco-check-spares
+eco-check-spares: $(ECO_FINAL_DB)
+	CHECK_DB=$(abspath $(ECO_FINAL_DB)) $(SPARES_CHECK)
+
 # Density fill, and timing with the fill as grounded wires, as the base's
 ECO_FILLED_GDS = $(ECO_DIR)/6_filled.gds
 $(eval $(call fill_gds,$(ECO_DIR),$(ECO_VARIANT),eco/func.sdc))
