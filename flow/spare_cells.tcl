@@ -175,6 +175,10 @@ for {set line 0} {$line < [llength $lines]} {incr line} {
   }
 }
 
+# Connect the supply pins now, since global_connect leaves a dont_touch
+# instance alone
+global_connect
+
 # Keep the gates and ties as they are. The flops stay free of dont_touch,
 # which would stop the tree builder.
 foreach inst [$block getInsts] {
