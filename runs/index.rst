@@ -332,6 +332,42 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (kit deck, main rules)
      - 409 cells added or resized, 70.67 mW, clock network 22.19 mW
 
+   * - `21, trial A, 2,124 x 1,880 um <21-area-recovery.rst>`__
+     - synthesis to global route with repair
+     - -0.035 at global route
+     - -0.04
+     - +0.015 at global route
+     - 0
+     -
+     - 1,835,430 um2 with SRAMs; skew 0.941 ns at the tree stage (estimate)
+
+   * - `21, trial B, 2,080 x 1,920 um <21-area-recovery.rst>`__
+     - synthesis to global route with repair
+     - +0.096 at global route
+     - 0
+     - +0.051 at global route
+     - 0
+     -
+     - 1,835,520 um2 with SRAMs; skew 1.014 ns at the tree stage (estimate)
+
+   * - `21, trial C, 2,180 x 1,832 um <21-area-recovery.rst>`__
+     - synthesis to global route with repair
+     - -0.038 at global route
+     - -0.04
+     - -0.117 at global route
+     - 0
+     -
+     - 1,828,910 um2 with SRAMs; skew 0.735 ns at the tree stage (estimate)
+
+   * - `21, trial D, 2,180 x 1,832 um <21-area-recovery.rst>`__
+     - tree and global route again from trial C's placement
+     - +0.031 at global route
+     - 0
+     - -0.043 at global route
+     - 0
+     -
+     - 1,828,710 um2 with SRAMs; skew 0.662 ns, clock network 22.40 mW at the tree stage (estimates)
+
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19 and 20.
 
 RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19) and release 1.2 at commit ``f0f53c9`` (run 20). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of release 1.2's run for both revisions, and the sign-off command's record check compares later runs against them.

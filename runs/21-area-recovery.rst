@@ -1,0 +1,109 @@
+Area recovery: the outline at 53% utilization, with spare cells
+===============================================================
+
+Release 1.2 was signed off in a 2,180 x 1,930 um box at 49.9% utilization of the L-shaped core (1,099,850 um2 of cells and 723,355 um2 of SRAM over 3,653,797 um2), against the specification's 53%. The outline had been sized at RTL freeze for release 1.0's tree and repair, and release 1.2's tree gave about 50,000 um2 of cells back. This run moves the outline to 53%, adds spare cell groups to the base and closes both revisions again.
+
+What release 1.2's layout shows
+-------------------------------
+
+Release 1.2's own databases were read without running anything on them again: the placement density of ``3_place.odb`` and ``6_final.odb`` in 50 um bins (cell area over row area, fill cells left out), and the global router's usage against the capacity that it left for routing in ``5_1_grt.odb``, per 7.2 um gcell and layer.
+
+.. image:: 21-density-12.png
+   :width: 600
+
+.. image:: 21-congestion-12.png
+   :width: 600
+
+.. list-table:: Release 1.2's final layout by region
+   :header-rows: 1
+
+   * - Region
+     - Density
+     - Share of the cell area
+   * - Row 1 gap (ADC)
+     - 35.6%
+     - 3.1%
+   * - Channel M
+     - 37.9%
+     - 27.4%
+   * - Row 2 gap
+     - 61.7%
+     - 5.4%
+   * - Channel U
+     - 44.8%
+     - 24.2%
+   * - Row 3 gap
+     - 63.2%
+     - 5.5%
+   * - Cross channel
+     - 54.4%
+     - 11.3%
+   * - Row 4 gap
+     - 66.3%
+     - 2.9%
+   * - Channel N
+     - 32.7%
+     - 20.0%
+
+- Channels M and U are dense in their central column between the SRAMs (58 to 61%) and nearly empty at their ends over and under the SRAMs: channel M below 25% west of x 450 and east of x 1,700, channel U west of x 350 and east of x 1,800. The four ends hold 458,000 um2 of rows and 10,100 um2 of cells.
+- Channel N is empty northwest of the hit FIFO (241,108 um2 of rows at 1%, above y 1,600 west of x 728 and above y 1,750 to x 950) and above the coefficient store from y 1,700 (58,736 um2 at 6%). Beside the coefficient store, the Row 4 gap is the densest region of the block.
+- Bins below 25% hold 805,324 um2 of rows, 30.6% of the row area.
+- Global route had no overflow. Its busiest cuts were the Row 4 gap (70% of its vertical capacity) and the cross channel's west mouth (78%). Metal2 to Metal5 used 45.0, 38.5, 13.1 and 8.7% of their routing capacity.
+
+The SRAMs keep their size and stand 20 um from the west and east core edges, so a narrower box takes a full-height strip out of the central column, about 940 um2 of cells per um of width, and narrows the Row 4 gap (its wire use would be 78% at 2,124 um and 89% at 2,069 um). A lower box takes full-width strips out of channels M, U and N in the ratio 0.34 : 0.26 : 0.40, which are the emptiest rows. The measurements pointed to keeping the width and giving up height.
+
+The outline and its trials
+--------------------------
+
+The die-area goal of at most 3,994,000 um2 counts release 1.2's cells and SRAMs, about 11,000 um2 of spares and the ECO's 3,600 um2 at 53%, a 3,467,500 um2 L-shaped core by the floorplan check's count. Four trials went through global route at four threads, each from synthesis with the spare groups of its time, and were read against release 1.2's databases at the same stage. The clock figures are the clock report's on placement parasitics at the tree stage, and the clock power is ``scripts/power/clock_power.tcl`` at typical with the workload's gate activity, as in run 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Box (um)
+     - Tree stage: skew, mean insertion, SRAM lead (ns)
+     - Clock network (mW, estimate)
+     - Global route: overflow, setup WNS, hold WNS (ns)
+     - Wire (um)
+   * - Release 1.2
+     - 2,180 x 1,930
+     - 0.684, 2.670, 0.387
+     - 22.50
+     - 0, -0.029, -0.004
+     - 4,458,729
+   * - A
+     - 2,124 x 1,880
+     - 0.941, 2.704, 0.362
+     - 23.27
+     - 0, -0.035, +0.015
+     - 4,518,496
+   * - B
+     - 2,080 x 1,920
+     - 1.014, 2.662, 0.230
+     - 23.47
+     - 0, +0.096, +0.051
+     - 4,507,351
+   * - C
+     - 2,180 x 1,832, M:U 300:240, tree detours taken out
+     - 0.735, 2.630, 0.238
+     - 22.50
+     - 0, -0.038, -0.117
+     - 4,480,848
+   * - D
+     - as C, gate delay stages capped
+     - 0.662, 2.609, 0.265
+     - 22.40
+     - 0, +0.031, -0.043
+     - 4,482,496
+
+Trials A (release 1.2's aspect ratio) and B (narrower) both lost the tree. In trial A the latest 60 registers, the unfolder's peak select and lane 0 in the cross channel's west half, arrived at 3.17 to 3.22 ns against a median of 2.70 ns. Their path ran from ``clkbuf_2_1_0_clk_core_regs`` at (544, 1202) to ``clkbuf_4_4_0_clk_core_regs`` at (90, 1459) and back to ``clkbuf_7_32__f_clk_core_regs`` at (415, 1191): the tree builder puts each H-tree level at the centre of its region, and that region's centre lay in channel N's empty northwest corner. The detour cost 0.7 ns. Trial B put the same kind of buffer 644 um off its way (``clkbuf_2_3_0_clk_core_regs``). Both also read 0.8 to 1.0 mW more clock power than release 1.2, mostly from 40 more leaf buffers, and 1.1 to 1.3% more wire.
+
+Trial C lowered the box instead and gave channel U a larger share, and ``flow/post_cts.tcl`` now moves an inner H-tree buffer whose route from parent to children runs more than 250 um longer through it to the nearest point of the box between its parent and its children's centre (three buffers in trial C, 305 to 428 um each). Its skew of 0.735 ns was set by the filter's lane registers at the east end of channel M (2.996 ns), whose branch had four delay stages at its clock gate to bring its earliest register up to the free registers' first percentile. The branch spans 0.5 ns, so the fourth stage made it the latest in the block. The gate delay step now stops before a stage that would make a branch's latest register later than the latest free register. Trial D, with three stages on the lane gate, read 0.662 ns, below release 1.2's 0.684 ns at the same stage, with a mean insertion 0.06 ns lower and the SRAM lead within the plan's 0 to 0.5 ns.
+
+Trial D met setup at global route (+0.031 ns against release 1.2's -0.029 ns) with one hold endpoint at -0.043 ns, no overflow and 0.5% more wire than release 1.2 in a box 5% smaller. Trial C's hold after the global-route repair was -0.117 ns, from the wires that the incremental route gave the repaired nets. The repair on the routed layout closed -0.224 ns in release 1.2's run, so this is within its reach. Static IR drop, read by ``analyze_power_grid`` at the slow corner with placement parasitics and default activity, was 0.97% on VDD and 0.91% on VSS in trial D's tree-stage database against 1.28% and 1.03% in release 1.2's read the same way. This method reads about ten times the sign-off figure and serves only to compare. The pins keep their ranges (``flow/pins.tcl``): the 96 ADC pins over 704 um of the south edge (7.3 um apart), the 34 hit stream pins over 434 um of the west edge (12.8 um) and the test pins over 298 um.
+
+Spare cells
+-----------
+
+Each group holds a NAND2, a NOR2, two inverters, an AND-OR, an OR-AND, an XOR, a 2:1 mux, a drive-4 buffer and an ``sg13g2_sdfrbpq_1``, with three tie-low cells for its 23 inputs. The groups stand on lines through each macro row's gaps and through each channel, one line per 250 um of channel height, about 250 um apart along each line. An earlier placement on a square grid over the L put several groups into the same row gap where the grid points fell on SRAMs and left the notch's edge uncovered (63 groups, a row point 182 um from a group); the groups are now spread along each line over the rows that it crosses. On the chosen outline there are 60 groups, 10,778 um2, and the farthest row point is 158 um from a group.
