@@ -305,8 +305,9 @@ The tree builder makes each clock's tree with clusters of at most 8 sinks and 50
 - The dummy loads that the tree builder hangs on leaf nets to even out their delays are taken out.
 - A leaf buffer more than 100 um from the centre of its sinks goes to its sink nearest its parent. The builder puts a cluster's buffer on the nearest free site when the cluster's centre falls on an SRAM or a blockage, which for the unfolder registers beside the notch was the core's top row.
 - A buffer of the tree's last level (``clkbuf_*__f_*``) more than 200 um from the centre of its leaves goes to that centre, so that the long wire from the tree's tap is driven into one buffer input and the leaves get a sharp edge.
+- An inner H-tree buffer whose route from its parent to its children runs more than 250 um longer through it goes to the nearest point of the box between its parent and its children's centre. The builder puts each level at the centre of its region, empty rows included, and in a trial of the 53% outline one such buffer stood 450 um off its way and made 60 registers 0.5 ns late.
 - Each leaf buffer takes the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose slowest clock pin switches within 0.10 ns at the slow corner (about 65 ps at typical). Eight clock pins and their cluster wire need only an ``sg13g2_buf_4``, which switches 0.04 pJ a cycle inside itself against 0.14 pJ and presents 3.7 fF to its parent against 17 fF. In the release layout 1,104 leaves are ``sg13g2_buf_4``, 11 ``sg13g2_buf_8`` and 2 ``sg13g2_buf_16``.
-- Each clk_core clock gate whose earliest register arrives more than 0.05 ns before the free registers' first percentile gets ``sg13g2_buf_16`` stages at its clock input until it does not, eight at most. The tree builder balances a gated branch against the free ones only coarsely, and the filter's hold and lane gates come out earliest (4 and 3 stages in the release layout).
+- Each clk_core clock gate whose earliest register arrives more than 0.05 ns before the free registers' first percentile gets ``sg13g2_buf_16`` stages at its clock input until it does not, eight at most, and never so many that the branch's latest register comes after the latest free register. The tree builder balances a gated branch against the free ones only coarsely, and the filter's hold and lane gates come out earliest (4 and 3 stages in the release layout).
 - A register clock pin that the tree left on a long trunk wire (over 0.12 ns of slew at the slow corner, with the slow corner's wire capacitance) gets a buffer beside it, so that its edge meets the 150 ps limit at typical once the wire is routed.
 - The clk_core tree, with its gates and SRAM branches, comes out deeper than the small clk_cfg tree, which would leave every clk_cfg to clk_core path short of hold. A chain of ``sg13g2_buf_16`` between the ``clk_cfg`` port and its tree delays clk_cfg until the two clocks' mean register arrivals agree within 50 ps. The chain has the same cells as the tree, so it follows it across corners.
 - The delay buffers that serve only SRAM clock pins are taken out until those pins lead the registers' mean arrival by up to 0.5 ns. The early SRAM clock gives the read path its margin and takes 0.5 ns off the 1.3 ns that each SRAM input must hold after the launching register's edge (1.09 ns of ``DIN`` hold, 0.18 ns of derate on the split and 0.04 ns of uncertainty). A branch whose padding also serves registers keeps it.
@@ -387,7 +388,7 @@ A narrower box takes a full-height strip out of the central column, because the 
 
 Channel U was denser than channel M in release 1.2 (44.8% against 37.9%), so the height between Rows 1 and 3 is now shared 300 to 240 rather than 310 to 230. The cross channel keeps 160 um and the macros keep 20 um from the west and east core edges, because the cross channel's mouth and the Row 4 gap are where the wiring is busiest.
 
-Three outlines were placed and routed globally before this one was chosen (``runs/``, run 21): 2,124 by 1,880 um (release 1.2's aspect ratio) and 2,080 by 1,920 um both put an H-tree buffer into an empty corner and routed more wire, while 2,180 by 1,832 um kept the tree's skew, insertion and power at release 1.2's level.
+Four trials went through global route before this outline was chosen (``runs/``, run 21). At 2,124 by 1,880 um (release 1.2's aspect ratio) and at 2,080 by 1,920 um the tree builder put an inner H-tree buffer into an empty corner, 0.7 ns off the way of its registers, and both routed 1.1 to 1.3% more wire than release 1.2. At 2,180 by 1,832 um the wire grew by 0.5%, and with the two tree steps that it led to (*Clocks, resets and modes*) the tree's skew, insertion and clock power stayed at or under release 1.2's.
 
 Macro rows
 ~~~~~~~~~~

@@ -318,10 +318,17 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 # Scan chains, once the flow stitches them
 set expected_chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 0}]
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+  if {[regexp {^spare_g[0-9]+_flop$} [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  lappend scan_flops $inst
 }
-puts "check_floorplan: [llength $scan_flops] scan flops"
+puts "check_floorplan: [llength $scan_flops] scan flops, and $spare_flops spare flops outside the chains\
+  (clock, scan inputs and reset tied low, kept for metal-only fixes)"
 if {[llength $scan_flops] == 0} {
   fail "no sg13g2_sdfrbpq scan flops"
 }
