@@ -55,7 +55,9 @@ repair_design -slew_margin $::env(ROUTE_REPAIR_SLEW_MARGIN) -cap_margin $::env(R
 # Upsize the drivers that repair_design leaves near or over their limits.
 # On some routed nets it neither resizes nor rebuffers (run 13), so each
 # driver of a pin within the margin of its slew limit steps up one drive.
-# An SRAM output over its load limit gets a buffer at the pin instead.
+# An SRAM output over its load limit, and a driver with no stronger cell in
+# the library, gets a buffer at its pin instead. In run 21 an sg13g2_xnor2_1
+# beside the notch was left driving 390 um of wire at 1.35 ns.
 proc cutter_stronger {master} {
   set steps {buf_1 buf_4 buf_2 buf_8 buf_4 buf_16 buf_8 buf_16 inv_1 inv_4 inv_2 inv_8
     inv_4 inv_16 inv_8 inv_16}
@@ -76,8 +78,19 @@ set stream [open $report]
 set lines [split [read $stream] "\n"]
 close $stream
 
+proc cutter_buffer_at_pin {driver net prefix} {
+  set iterm [sta::sta_to_db_pin $driver]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set safe [regsub -all {[^A-Za-z0-9_]} [$iterm getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${prefix}_buffer_$safe -net_name ${prefix}_net_$safe
+}
+
 set upsized 0
 set sram_buffers 0
+set driver_buffers 0
 set done [dict create]
 foreach line $lines {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
@@ -91,13 +104,7 @@ foreach line $lines {
   set inst [get_cells -of_objects $driver]
   set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
   if {[[$db_inst getMaster] isBlock]} {
-    set iterm [sta::sta_to_db_pin $driver]
-    lassign [$iterm getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set safe [regsub -all {[^A-Za-z0-9_]} [$iterm getName] _]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name sram_buffer_$safe -net_name sram_net_$safe
+    cutter_buffer_at_pin $driver $net sram
     incr sram_buffers
   } elseif {![$db_inst isDoNotTouch] &&
             [[[sta::sta_to_db_pin $driver] getNet] getSigType] ne "CLOCK"} {
@@ -105,10 +112,13 @@ foreach line $lines {
     if {$stronger ne ""} {
       replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
       incr upsized
+    } else {
+      cutter_buffer_at_pin $driver $net driver
+      incr driver_buffers
     }
   }
 }
-puts "route_repair: $upsized drivers upsized, $sram_buffers SRAM outputs buffered at the pin"
+puts "route_repair: $upsized drivers upsized, $driver_buffers drivers and $sram_buffers SRAM outputs buffered at the pin"
 
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -repair_tns 100 \
   -sequence "unbuffer,sizeup,swap,buffer,clone"
