@@ -107,6 +107,30 @@ foreach inst [$block getInsts] {
 global_connect
 puts "post_cts: $split_buffers tree buffers over a fanout of 8 split, $split_copies copies added"
 
+# Put each clock port's first buffer beside its pin. The repair before the
+# tree places it along the port's net, and on the 53% outline clk_core's
+# came under the coefficient store, 830 um from the pin. The port's
+# sg13g2_buf_4 driver then drove a wire that routed around the SRAM, and
+# every register arrived 0.2 ns later than in release 1.2.
+set core [$block getCoreArea]
+foreach port {clk_core clk_cfg} {
+  set bterm [$block findBTerm $port]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - 2 * [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "post_cts: %s's first buffer %s moved beside its pin, to (%.0f, %.0f)" $port [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # Bring back each leaf buffer that the tree builder placed far from its
 # sinks. Where a cluster's centre falls on an SRAM or a blockage, the
 # builder puts the buffer on the nearest free site, which was the core's top
