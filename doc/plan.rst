@@ -303,6 +303,7 @@ The clk_core trunk enters at the north edge next to the notch corner. It reaches
 The tree builder makes each clock's tree with clusters of at most 8 sinks and 50 um across, since the library limits every net to a fanout of 8, and a trunk buffer every 700 um. It gives the SRAM clock pins and the clock gates branches of their own and balances them, and the gated branches, against the free ones with delay buffers. Its cells are ``sg13g2_buf_16`` throughout, which the tree then keeps wherever the load is a long wire: the upper levels, the branch roots, the delay buffers, the clock gates' and SRAMs' leaves. The steps in ``flow/post_cts.tcl`` follow, before timing repair:
 
 - The dummy loads that the tree builder hangs on leaf nets to even out their delays are taken out.
+- Each clock port's first buffer, which the repair before the tree places along the port's net, goes beside its pin. The port is timed with an ``sg13g2_buf_4`` driving it, and on the 53% outline that buffer stood under the coefficient store, so the port drove a wire routed round the SRAM and every register arrived 0.2 ns later.
 - A leaf buffer more than 100 um from the centre of its sinks goes to its sink nearest its parent. The builder puts a cluster's buffer on the nearest free site when the cluster's centre falls on an SRAM or a blockage, which for the unfolder registers beside the notch was the core's top row.
 - A buffer of the tree's last level (``clkbuf_*__f_*``) more than 200 um from the centre of its leaves goes to that centre, so that the long wire from the tree's tap is driven into one buffer input and the leaves get a sharp edge.
 - An inner H-tree buffer whose route from its parent to its children runs more than 250 um longer through it goes to the nearest point of the box between its parent and its children's centre. The builder puts each level at the centre of its region, empty rows included, and in a trial of the 53% outline one such buffer stood 450 um off its way and made 60 registers 0.5 ns late.

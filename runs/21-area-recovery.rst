@@ -107,3 +107,30 @@ Spare cells
 -----------
 
 Each group holds a NAND2, a NOR2, two inverters, an AND-OR, an OR-AND, an XOR, a 2:1 mux, a drive-4 buffer and an ``sg13g2_sdfrbpq_1``, with three tie-low cells for its 23 inputs. The groups stand on lines through each macro row's gaps and through each channel, one line per 250 um of channel height, about 250 um apart along each line. An earlier placement on a square grid over the L put several groups into the same row gap where the grid points fell on SRAMs and left the notch's edge uncovered (63 groups, a row point 182 um from a group); the groups are now spread along each line over the rows that it crosses. On the chosen outline there are 60 groups, 10,778 um2, and the farthest row point is 158 um from a group.
+
+First full run
+--------------
+
+Trial D's flow ran as ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone with an empty ``build/``, on a branch that took the die-area and utilization rows out of ``signoff/pending``. Two earlier starts were stopped within 20 minutes, after CI on the same commits found the spare cells' supply pins unconnected (``global_connect`` leaves a ``dont_touch`` instance alone, so the spares now connect before ``dont_touch`` is set) and the floorplan check counting the spare flops as unstitched scan flops (they are now counted apart). Before either fix, no spare-related check had run on a database that had them.
+
+At global route the run had setup +0.095 ns and hold -0.026 ns, with no overflow. The base revision then gave:
+
+.. code-block:: none
+
+   FAIL  electrical   17 of 19 items passed, 151 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst wire27946/A 1.347 ns (at most 1.2), _119043_/Y 1.347 ns (at most 1.2)
+   SIGNOFF FAIL cutter_wdu (not signed off): 28 passed; failed: electrical
+   check_floorplan: PASS utilization 52.85% is inside the band of 52.5% up to but not including 53.5%
+   check_spares: PASS, 60 groups of spare cells fixed in place and tied low
+   hold_buffers: 1220 hold buffers, 19857 um2 of 1108615 um2 cell area, 1.79% (cap 8.0%)
+   clock_report: clk_core register skew 0.736 ns, limit up to 0.850 ns, PASS
+   clock_report: clk_core mean register insertion 2.437 ns, limit up to 2.327 ns, FAIL
+   clock_report: clk_core SRAM lead on the registers' mean 0.251 ns, limit 0.000 to 0.500 ns, PASS
+   Scan: the netlist holds 7846 scan flops, 60 of them spare flops, and the chains 7786
+
+Every other item passed: setup +0.166 ns at the slow corner, hold +0.059 ns at the fast corner, 70.76 mW on the workload with 22.28 mW in the clock network (goals 72.06 and 22.64 mW), IR drop 0.14%, DRC and LVS clean, the final layout check, the four-state reset check and scan shift. The ECO revision built on top of it added 169 cells and resized 182 (0.49%) in its first round, moved 86 (0.12%) and no macro.
+
+Two faults came out of it.
+
+- The slew miss was one net: ``_119043_``, an ``sg13g2_xnor2_1`` in channel N beside the notch, drove 390 um of wire to a repair buffer at 1.35 ns. The routed repair steps a driver up one drive where ``repair_design`` leaves it near its limit, but the kit has no stronger XNOR2, so nothing changed it. Such a driver now gets an ``sg13g2_buf_4`` at its pin, as an SRAM output over its load limit does. On this run's routed database the repair then left no slew violation (2 drivers buffered at the pin).
+- The mean insertion was 0.11 ns over release 1.2's, although the tree below the root was 0.1 ns faster. The first buffer after the ``clk_core`` port, which the repair before the tree adds on the port's net, stood at (1264, 1255), under the coefficient store and 830 um from the pin, against (1267, 1489) above the store in release 1.2. The port's ``sg13g2_buf_4`` driver model drove a wire that had to route round the SRAM, and the buffer's output arrived at 0.530 ns (extracted) against release 1.2's 0.321 ns. ``flow/post_cts.tcl`` now moves each clock port's first buffer beside its pin. Timed on global-route parasitics, where release 1.2 reads a root of 0.497 ns and a mean register insertion of 2.897 ns and this run 0.919 and 3.074 ns, the tree from this run's placement with the buffer moved reads 0.163 and 2.808 ns.
