@@ -111,7 +111,7 @@ Each group holds a NAND2, a NOR2, two inverters, an AND-OR, an OR-AND, an XOR, a
 First full run
 --------------
 
-Trial D's flow ran as ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone with an empty ``build/``, on a branch that took the die-area and utilization rows out of ``signoff/pending``. Two earlier starts were stopped within 20 minutes, after CI on the same commits found the spare cells' supply pins unconnected (``global_connect`` leaves a ``dont_touch`` instance alone, so the spares now connect before ``dont_touch`` is set) and the floorplan check counting the spare flops as unstitched scan flops (they are now counted apart). Before either fix, no spare-related check had run on a database that had them.
+Trial D's flow ran as ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit ``b746d6c`` with an empty ``build/``, with the die-area and utilization rows taken out of ``signoff/pending`` in the clone. Two earlier starts were stopped within 20 minutes, after CI on the same commits found the spare cells' supply pins unconnected (``global_connect`` leaves a ``dont_touch`` instance alone, so the spares now connect before ``dont_touch`` is set) and the floorplan check counting the spare flops as unstitched scan flops (they are now counted apart). Before either fix, no spare-related check had run on a database that had them.
 
 At global route the run had setup +0.095 ns and hold -0.026 ns, with no overflow. The base revision then gave:
 

@@ -54,7 +54,9 @@ The clock network beside release 1.1.1's, base revision, slow corner with extrac
 
 Closed in release 1.2: the clock network power work. Every target of it is met on the sign-off figures of both revisions, and the ECO's round on its own routed layout closes the misses that an ECO judged on placement estimates left once routed (runs/18). Closed in release 1.1.1: both revisions signed off with the kit's density rules judged at chip level, and the final layout check holding each filled layer's global density over the block's area as well as every window's density over the block's part of it (`tests/flow/bad_final_layout.sh` shows it failing with the Activ, Metal3 or TopMetal1 fill taken out). Closed in release 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, off every cell on the device layers, off the SRAMs, out of the notch and off TopMetal2, with the kit deck's main rules clean on it; timing with the fill bounded and met; scan shift on the ECO netlist.
 
-Open: the outline. Release 1.2's 4,207,400 um2 bounding box gives 49.9% utilization of the L-shaped core against the specification's 53%, so its outline misses the die-area goal of at most 3,994,000 um2 that 53% gives, with spare cells and the ECO's growth counted. The goal stands in `signoff/pending` for both revisions with release 1.2's figure, so a full sign-off of release 1.2 now reads SIGNOFF OPEN. Release 1.2 stays the delivered state until an outline at 53% is signed off. Also open: the second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
+Open: the outline. Release 1.2's 4,207,400 um2 bounding box gives 49.9% utilization of the L-shaped core against the specification's 53%, so its outline misses the die-area goal of at most 3,994,000 um2 that 53% gives, with spare cells and the ECO's growth counted. The goal stands in `signoff/pending` for both revisions with release 1.2's figure, beside the floorplan check's utilization band on both final databases, so a full sign-off of release 1.2 now reads SIGNOFF OPEN. Release 1.2 stays the delivered state until an outline at 53% is signed off.
+
+The flow on `main` already builds that outline (runs/21): 2,180 x 1,832 um (3,993,760 um2), chosen from release 1.2's density and congestion maps, with 60 spare cell groups (10,778 um2) fixed in the base, and checks for the spares, the utilization band on both revisions and the clock report's targets. Its first full run (commit `b746d6c`) reached 52.85% utilization, 70.76 mW with 22.28 mW in the clock network, skew 0.736 ns and SIGNOFF PASS for every item but one net's slew (1.347 ns against 1.2 ns), and its mean register insertion of 2.437 ns missed release 1.2's 2.327 ns. Both causes are fixed in the flow, and the run that shows the fixes is recorded in runs/21; release 1.3 is declared only from a clean `make signoff` with every check passing. Also open: the second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
@@ -66,7 +68,7 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit 
 |---|---|
 | `make ci` | The test command: model self-checks, the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis through legal placement with the floorplan and constraint checks, and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make route`, `make final` | The flow by stage, each restarting from the stage whose inputs changed |
-| `make signoff` | The whole flow to GDS with the repair on the routed layout and the density fill, `signoff run signoff/cutter_wdu.toml`, and the project's own checks (floorplan and notch on the final layout, fill placement, global and local density over the block's area, TopMetal2 spacing, timing with the fill as grounded wires, hold-buffer area, clock tree, scan shift, four-state reset); then the ECO revision, its count of changed cells, `signoff run signoff/cutter_wdu_eco.toml`, its fill and layout checks, its timing with fill and its scan shift. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | The whole flow to GDS with the repair on the routed layout and the density fill, `signoff run signoff/cutter_wdu.toml`, and the project's own checks (floorplan, notch and utilization band on the final layout, spare cells, fill placement, global and local density over the block's area, TopMetal2 spacing, timing with the fill as grounded wires, hold-buffer area, clock tree, scan shift, four-state reset); then the ECO revision, its count of changed cells, `signoff run signoff/cutter_wdu_eco.toml`, its fill, layout, floorplan and spare cell checks, its timing with fill and its scan shift. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco` | The hold and transition ECO on the routed base (`eco/`), to GDS, with its routed timing and change count |
 | `make fill`, `make fill-timing` | The base revision's filled GDS (`6_filled.gds`), and its timing at both corners in both modes with the metal fill extracted as grounded wires beside the timing without fill; `make eco-fill` and `make eco-fill-timing` do the same for the ECO revision |
 | `signoff run signoff/cutter_wdu_drc_full.toml --only drc` | The kit deck with its extra rule sets and its density rules on the filled base GDS, for hours in the background: the record of the density items that the chip completes; `-D results=build/flow/results/ihp-sg13g2/cutter_wdu/eco` checks the ECO revision |
