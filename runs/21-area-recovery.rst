@@ -130,6 +130,11 @@ At global route the run had setup +0.095 ns and hold -0.026 ns, with no overflow
 
 Every other item passed: setup +0.166 ns at the slow corner, hold +0.059 ns at the fast corner, 70.76 mW on the workload with 22.28 mW in the clock network (goals 72.06 and 22.64 mW), IR drop 0.14%, DRC and LVS clean, the final layout check, the four-state reset check and scan shift. The ECO revision built on top of it added 169 cells and resized 182 (0.49%) in its first round, moved 86 (0.12%) and no macro.
 
+.. image:: 21-first-run-base.png
+   :width: 600
+
+The picture shows the first full run's base layout with the spare groups ringed. The empty ends of channels M and U are narrower than in release 1.2, and channel N's northwest corner is still the emptiest area.
+
 Two faults came out of it.
 
 - The slew miss was one net: ``_119043_``, an ``sg13g2_xnor2_1`` in channel N beside the notch, drove 390 um of wire to a repair buffer at 1.35 ns. The routed repair steps a driver up one drive where ``repair_design`` leaves it near its limit, but the kit has no stronger XNOR2, so nothing changed it. Such a driver now gets an ``sg13g2_buf_4`` at its pin, as an SRAM output over its load limit does. On this run's routed database the repair then left no slew violation (2 drivers buffered at the pin).
