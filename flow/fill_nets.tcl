@@ -59,10 +59,24 @@ foreach line [split $report "\n"] {
   }
 }
 
+puts [format "fill_nets: %d pins over %.3f ns (limit %.3f ns less %.0f%%) on %d nets" \
+  $pins $tightened $::design_transition [expr {100 * $margin}] [dict size $nets]]
+
+# Keep the nets that reach an output port clear too. Their load is the
+# chip's, and in run 21 grounded fill took scan_out[7], which had been under
+# the margin, to 0.753 ns against the ECO's 0.75 ns.
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set name [[$bterm getNet] getName]
+  if {![dict exists $nets $name]} { incr port_nets }
+  dict set nets $name 1
+}
+puts "fill_nets: $port_nets more nets that reach an output port"
+
 set handle [open $::env(FILL_NETS) w]
 foreach net [lsort [dict keys $nets]] {
   puts $handle $net
 }
 close $handle
-puts [format "fill_nets: %d pins over %.3f ns (limit %.3f ns less %.0f%%) on %d nets, written to %s" \
-  $pins $tightened $::design_transition [expr {100 * $margin}] [dict size $nets] $::env(FILL_NETS)]
+puts "fill_nets: [dict size $nets] nets written to $::env(FILL_NETS)"
