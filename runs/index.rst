@@ -368,6 +368,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      -
      - 1,828,710 um2 with SRAMs; skew 0.662 ns, clock network 22.40 mW at the tree stage (estimates)
 
+   * - `21, first full run, base revision <21-area-recovery.rst>`__
+     - full flow, fill, sign-off: SIGNOFF FAIL (one net at 1.347 ns); clock report failed (mean insertion 2.437 ns); fill timing failed on the same net
+     - +0.166 (extracted)
+     - 0
+     - +0.169 slow, +0.059 fast, extracted
+     - 0
+     - 0 (kit deck, main rules)
+     - 1,108,615 um2, 52.85% utilization, 70.76 mW, clock network 22.28 mW, skew 0.736 ns, 1.79% hold buffers
+
+   * - `21, first full run, ECO revision <21-area-recovery.rst>`__
+     - ECO with its routed round, final, fill, sign-off: SIGNOFF PASS; fill timing failed (scan_out[7] at 0.753 ns with grounded fill)
+     - +0.154 (flow's routed timing)
+     - 0
+     - +0.138 slow, +0.036 fast, flow's routed timing (0.06 ns uncertainty)
+     - 0
+     - 0 (kit deck, main rules)
+     - 351 cells added or resized, 86 moved in the first round; 52.94% utilization
+
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19 and 20.
 
 RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19) and release 1.2 at commit ``f0f53c9`` (run 20). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of release 1.2's run for both revisions, and the sign-off command's record check compares later runs against them.
