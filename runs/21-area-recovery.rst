@@ -128,7 +128,7 @@ At global route the run had setup +0.095 ns and hold -0.026 ns, with no overflow
    clock_report: clk_core SRAM lead on the registers' mean 0.251 ns, limit 0.000 to 0.500 ns, PASS
    Scan: the netlist holds 7846 scan flops, 60 of them spare flops, and the chains 7786
 
-Every other item passed: setup +0.166 ns at the slow corner, hold +0.059 ns at the fast corner, 70.76 mW on the workload with 22.28 mW in the clock network (goals 72.06 and 22.64 mW), IR drop 0.14%, DRC and LVS clean, the final layout check, the four-state reset check and scan shift. The ECO revision built on top of it added 169 cells and resized 182 (0.49%) in its first round, moved 86 (0.12%) and no macro.
+Every other item passed: setup +0.166 ns at the slow corner, hold +0.059 ns at the fast corner, 70.76 mW on the workload with 22.28 mW in the clock network (goals 72.06 and 22.64 mW), IR drop 0.14%, DRC and LVS clean, the final layout check, the four-state reset check and scan shift. The ECO revision built on top of it added 169 cells and resized 182 (0.49%) in its first round, moved 86 (0.12%) and no macro, and its own round on the routed layout added 11 and resized 9. It gave SIGNOFF PASS for ``cutter_wdu_eco`` (30 passed: setup +0.154 ns, hold +0.038 ns at the fast corner with 0.06 ns uncertainty, 70.78 mW, clock network 22.29 mW), 52.94% utilization and the spare check's PASS on its final database. Its fill timing failed: with the metal fill extracted as grounded wires, ``scan_out[7]`` reached 0.753 ns against the ECO's 0.75 ns, although it had been under the 30% margin at which the fill keeps clear of a net. The fill now keeps clear of every net that reaches an output port, since the chip sets its load (82 more nets in the ECO revision).
 
 .. image:: 21-first-run-base.png
    :width: 600

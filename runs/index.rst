@@ -379,12 +379,12 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
 
    * - `21, first full run, ECO revision <21-area-recovery.rst>`__
      - ECO with its routed round, final, fill, sign-off: SIGNOFF PASS; fill timing failed (scan_out[7] at 0.753 ns with grounded fill)
-     - +0.154 (flow's routed timing)
+     - +0.154 (extracted)
      - 0
-     - +0.138 slow, +0.036 fast, flow's routed timing (0.06 ns uncertainty)
+     - +0.138 slow, +0.038 fast, extracted (0.06 ns uncertainty)
      - 0
      - 0 (kit deck, main rules)
-     - 351 cells added or resized, 86 moved in the first round; 52.94% utilization
+     - 351 cells added or resized, 86 moved in the first round; 52.94% utilization, 70.78 mW, clock network 22.29 mW
 
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19 and 20.
 
