@@ -200,3 +200,13 @@ The second run has both fixes and the fill's port nets. It is not a release run:
    * - Timing with grounded fill, setup and hold
      - +0.146 ns slow, +0.029 ns fast
      - +0.146 ns slow, +0.032 ns fast
+
+The ECO revision on this base added 200 cells and resized 189 in its first round (0.54%), moved 89 (0.12%) and no macro, and its round on its own routed layout added 8 and resized 21. ``make eco`` thus went through routing and both sign-offs on the 53% outline:
+
+.. code-block:: none
+
+   SIGNOFF PASS cutter_wdu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It reads setup +0.224 ns at the slow corner, hold +0.034 ns at the fast corner with the ECO's 0.06 ns uncertainty, 70.76 mW with 22.27 mW in the clock network and IR drop 0.14%. The ECO revision's own later checks (final layout, utilization band, spare cells, timing with fill and scan shift) were still running when this record was written and are not recorded here. The full deck with its density rules was not run on either filled layout of this run.
+
+What remains for release 1.3: one ``make signoff`` in a fresh clone with an empty ``build/`` in which both revisions and every project check pass, the full deck on both of its filled layouts with the notch windows' figures in ``signoff/pending`` re-derived on the new outline, the hand-off views, and the README, integration notes and ``runs/signoff.csv`` renewed from it.

@@ -56,7 +56,7 @@ Closed in release 1.2: the clock network power work. Every target of it is met o
 
 Open: the outline. Release 1.2's 4,207,400 um2 bounding box gives 49.9% utilization of the L-shaped core against the specification's 53%, so its outline misses the die-area goal of at most 3,994,000 um2 that 53% gives, with spare cells and the ECO's growth counted. The goal stands in `signoff/pending` for both revisions with release 1.2's figure, beside the floorplan check's utilization band on both final databases, so a full sign-off of release 1.2 now reads SIGNOFF OPEN. Release 1.2 stays the delivered state until an outline at 53% is signed off.
 
-The flow on `main` already builds that outline (runs/21): 2,180 x 1,832 um (3,993,760 um2), chosen from release 1.2's density and congestion maps, with 60 spare cell groups (10,778 um2) fixed in the base, and checks for the spares, the utilization band on both revisions and the clock report's targets. Its first full run (commit `b746d6c`) reached 52.85% utilization, 70.76 mW with 22.28 mW in the clock network, skew 0.736 ns and SIGNOFF PASS for every item but one net's slew (1.347 ns against 1.2 ns), and its mean register insertion of 2.437 ns missed release 1.2's 2.327 ns. Both causes are fixed in the flow. A second full run with the fixes, from the first run's placement, gave the base revision SIGNOFF PASS and every project check passing: 52.91% utilization, setup +0.224 ns, hold +0.023 ns at the fast corner, 70.75 mW with 22.27 mW in the clock network, skew 0.736 ns, mean insertion 2.227 ns, SRAM lead 0.278 ns and IR drop 0.14% (runs/21). Release 1.3 is declared only from a `make signoff` in a fresh clone with an empty `build/` in which both revisions pass, with the full deck's record on both filled layouts; until then release 1.2 is the delivered state and the table below gives its figures. Also open: the second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
+The flow on `main` already builds that outline (runs/21): 2,180 x 1,832 um (3,993,760 um2), chosen from release 1.2's density and congestion maps, with 60 spare cell groups (10,778 um2) fixed in the base, and checks for the spares, the utilization band on both revisions and the clock report's targets. Its first full run (commit `b746d6c`) reached 52.85% utilization, 70.76 mW with 22.28 mW in the clock network, skew 0.736 ns and SIGNOFF PASS for every item but one net's slew (1.347 ns against 1.2 ns), and its mean register insertion of 2.437 ns missed release 1.2's 2.327 ns. Both causes are fixed in the flow. A second full run with the fixes, from the first run's placement, gave the base revision SIGNOFF PASS and every project check passing: 52.91% utilization, setup +0.224 ns, hold +0.023 ns at the fast corner, 70.75 mW with 22.27 mW in the clock network, skew 0.736 ns, mean insertion 2.227 ns, SRAM lead 0.278 ns and IR drop 0.14%, and the ECO revision built on it SIGNOFF PASS (runs/21); the ECO revision's own later checks in that run are not yet recorded. Release 1.3 is declared only from a `make signoff` in a fresh clone with an empty `build/` in which both revisions pass, with the full deck's record on both filled layouts; until then release 1.2 is the delivered state and the table below gives its figures. Also open: the second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. Four of its survivors have written and simulated reasons, and one (`unfolder.sv:267`) shows at the ports only as one-cycle timing under back-pressure that the specification leaves free (doc/verification.rst). The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
