@@ -142,7 +142,7 @@ The last column names the testbench run (described in `Cutter-WDU verification <
      - A die-area bound taken from release 1.2's cells alone (3,962,000 um2) puts the base at 53.2 to 53.3% once 0.5 to 1% of spares are added, and the ECO revision at up to 53.4%, which leaves 0.2 to 0.7% of cell area for any other growth before the 53.5% edge of the band. No aspect ratio recovers it, and the outline may not grow.
      - not graded
      - The bound counts the spares and the ECO's growth: at most 3,994,000 um2, a 3,467,500 um2 L-shaped core by the floorplan check's count. The chosen 2,180 by 1,832 um box gives 3,466,384 um2.
-     - ``runs/`` 21, floorplan check on both final databases
+     - ``runs/`` 21, release run, floorplan check on both final databases (52.91% and 53.02%)
    * - 26
      - Spare flops with their clocks tied off appear in the placed database, where CI's constraint check (``check_setup``) reports them as unclocked registers, so every landing fails from then on.
      - not graded
@@ -152,19 +152,19 @@ The last column names the testbench run (described in `Cutter-WDU verification <
      - ``dont_touch`` stops resizing and removal, not movement: detailed placement, its improvement pass, the tree's legalization and the repairs move placed cells, so a check that spares stay in their groups can trip at the end of the release run.
      - not graded
      - Spares are placed FIXED on legal sites when they are made, and the spare check compares the final databases with those places.
-     - ``scripts/check_spares.tcl`` in ``make signoff``, ``runs/`` 21
+     - ``scripts/check_spares.tcl`` in ``make signoff``, ``runs/`` 21, release run (both revisions)
    * - 28
      - ``make signoff`` ran the floorplan check only on the base's final database, so the utilization band was never held on the ECO revision, the one nearest its upper edge.
      - not graded
      - The band (52.5% up to 53.5%) is held on both revisions' final databases, and the check is seen failing on each side of it.
-     - ``tests/flow/bad_utilization.sh``, ``runs/`` 21
+     - ``tests/flow/bad_utilization.sh``, ``runs/`` 21, release run
    * - 29
      - The clock report only printed, and still compared mean insertion with release 1.1.1's 2.429 ns, so a tree that missed the skew target or gave insertion back passed every project check.
      - not graded
      - The reference is release 1.2's 2.327 ns, and the report fails on skew over 0.85 ns, mean insertion over 2.327 ns or an SRAM lead outside 0 to 0.5 ns, seen failing once on each.
-     - ``tests/flow/bad_clock_report.sh``, ``runs/`` 21
+     - ``tests/flow/bad_clock_report.sh``, ``runs/`` 21, release run
    * - 30
      - Once the tightened limits are copied in, a full sign-off of the delivered release reads SIGNOFF FAIL on the die-area goal with no pending row, while the requirement keeps every miss in the pending list with its figure.
      - not graded
      - The goal is listed in ``signoff/pending`` for both configurations with release 1.2's figure in the same commit as the copy, until release 1.3 is declared.
-     - ``signoff/pending``
+     - ``signoff/pending`` (the rows left it with release 1.3, ``runs/`` 21)

@@ -35,7 +35,9 @@ What was checked on them: the GDS is the filled one that the sign-off command pa
 Outline and pins
 ----------------
 
-The outline is an L. The northeast notch, 30% of the width by 40% of the height, is left for the ADC reference and clock generator. The block places no cells, wires or grid in it. The block is 2,180 by 1,930 um with a 654 by 772 um notch, and the LEF of the delivered revision gives the final size.
+The outline is an L. The northeast notch, 30% of the width by 40% of the height, is left for the ADC reference and clock generator. The block places no cells, wires or grid in it. Since release 1.3 the block's bounding box is 2,180 by 1,832 um (3,993,760 um2), with the origin at its southwest corner, and the notch is 654 by 732.8 um, from x 1,526.0 to 2,180.0 and y 1,099.2 to 1,832.0. The L's vertices are (0, 0), (2,180, 0), (2,180, 1,099.2), (1,526, 1,099.2), (1,526, 1,832) and (0, 1,832). The rows lie 5 um inside the die edges and the notch edges. Release 1.2's bounding box was 2,180 by 1,930 um with a 654 by 772 um notch, so the chip floorplan must take the block 98 um lower and the notch 39.2 um lower. The LEF of the delivered revision gives the final size.
+
+The signal pins lie on Metal2 on the south and north edges and on Metal3 on the west edge. The positions are pin centres in the block's coordinates, from release 1.3's final layout (``runs/``, run 21).
 
 .. list-table::
    :header-rows: 1
@@ -43,24 +45,31 @@ The outline is an L. The northeast notch, 30% of the width by 40% of the height,
    * - Interface
      - Edge
      - Position
+     - Pin centres (um)
    * - ADC bus (``adc_data[95:0]``)
      - South
      - Central gap between the two ring buffers of the bottom row
+     - x 771.4 to 1,441.4
    * - Trigger and sync (``trig_in``, ``sync_in``)
      - West
      - Lower part, beside the capture logic
+     - y 228.9 (``trig_in``) and 382.6 (``sync_in``)
    * - Hit stream (``hit_data``, ``hit_valid``, ``hit_ready``)
      - West
      - Upper part, beside the north channel
+     - y 1,478.0 to 1,577.9
    * - Test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
      - West
      - Middle, beside the unfolder channel
+     - y 659.0 to 664.9 (``scan_out``) and 948.8 to 956.3 (the rest)
    * - AXI4-Lite (``axi_*``)
      - North
      - West of the notch
+     - x 881.8 to 1,460.6
    * - Clocks and resets
      - North
      - Next to the notch corner
+     - x 1,471.2 (``rst_core_n``), 1,472.2 (``rst_cfg_n``), 1,511.5 (``clk_cfg``), 1,515.4 (``clk_core``)
 
 No pins are placed on the notch edges or on the east edge.
 
@@ -79,7 +88,7 @@ TopMetal2 belongs to the chip. You must connect the chip's TopMetal2 straps to t
 IR drop
 ~~~~~~~
 
-The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of release 1.2 dropped 0.08% (0.97 mV) on VSS and 0.12% (1.47 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources (``runs/``, run 20), and the chip's grid may use what remains of the 2%.
+The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of release 1.3 dropped 0.14% (1.71 mV) on VSS and 0.12% (1.39 mV) on VDD on the workload in both revisions, with its TopMetal1 pins taken as ideal sources (``runs/``, run 21, release run), and the chip's grid may use what remains of the 2%.
 
 Fill and density
 ----------------
@@ -93,7 +102,7 @@ The kit's density rules are judged where the layout is complete, at chip level. 
 - TopMetal1 fill lies between the supply straps, 3 um from them.
 - No fill lies over an SRAM, in the notch, or on TopMetal2.
 
-.. list-table:: Density over the block's area (3,702,512 um2), base revision, from the fill stage and the project's final layout check in the release 1.2 run
+.. list-table:: Density over the block's area (3,514,509 um2), base revision, from the fill stage and the project's final layout check in the release 1.3 run
    :header-rows: 1
 
    * - Layer
@@ -101,43 +110,43 @@ The kit's density rules are judged where the layout is complete, at chip level. 
      - With fill
      - Kit's global limits
    * - Activ
-     - 29.7%
-     - 35.75%
+     - 30.2%
+     - 36.56%
      - 35 to 55%
    * - GatPoly
-     - 18.0%
-     - 18.05%
+     - 17.7%
+     - 17.75%
      - at least 15%
    * - Metal1
-     - 24.4%
-     - 48.10%
+     - 25.2%
+     - 47.02%
      - 35 to 60%
    * - Metal2
-     - 13.5%
-     - 42.19%
+     - 14.1%
+     - 40.20%
      - 35 to 60%
    * - Metal3
-     - 15.9%
-     - 40.65%
+     - 16.9%
+     - 43.22%
      - 35 to 60%
    * - Metal4
-     - 12.4%
-     - 48.16%
+     - 12.8%
+     - 47.52%
      - 35 to 60%
    * - Metal5
-     - 7.0%
-     - 47.33%
+     - 7.6%
+     - 45.41%
      - 35 to 60%
    * - TopMetal1
      - 7.9%
-     - 30.73%
+     - 30.47%
      - 25 to 70%
    * - TopMetal2
      - 0%
      - 0%
      - 25 to 70%
 
-In every 800 um window of the deck's grid the fill covers at least 33.2% (Activ) and 28.3% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision keeps 2 um clear around more nets, because its transition limit is 0.75 ns, and its lowest windows are at 33.3% (Activ) and 27.0% (Metal2).
+In every 800 um window of the deck's grid the fill covers at least 34.6% (Activ) and 27.9% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision keeps 2 um clear around more nets, because its transition limit is 0.75 ns: over the block's area it has Activ 36.57%, Metal1 to Metal5 39.53 to 46.78% and TopMetal1 29.35%, and its lowest windows are at 34.6% (Activ) and 26.6% (Metal2). On release 1.3's outline four windows reach far enough into the notch to fail the kit deck's window rules whatever the block holds, those at x 1,200 and 1,380 um and y 800 and 1,032 um: to reach 25% of a full window from its own part, the block would need 39.7%, 51.2% and 54.7% of its area in three of them and 99.5% in the corner one.
 
 What the chip's fill must do:
 
@@ -145,7 +154,7 @@ What the chip's fill must do:
 - Fill the notch, which the block leaves empty. The kit deck's 800 um windows that reach into the notch count it as empty when the block is checked alone, so they reach their 25% only with the chip's own layout in the notch.
 - Bring TopMetal2 over the block to the kit's 25% with the chip's straps and fill. TopMetal2 over the block is free for them, subject to TM2.bR as given under Power.
 
-The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (release 1.2 run).
+The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (release 1.3 run).
 
 .. list-table:: Timing without fill and with grounded fill, ``func`` mode
    :header-rows: 1
@@ -155,28 +164,28 @@ The sign-off parasitics do not contain the fill, because the extractor reads the
      - Hold WNS (ns)
      - Transition misses
    * - Base, slow
-     - +0.207 / +0.146
-     - +0.144 / +0.161
+     - +0.224 / +0.146
+     - +0.103 / +0.112
      - 0 / 0
    * - Base, fast
-     - +2.296 / +2.276
-     - +0.039 / +0.029
+     - +2.446 / +2.426
+     - +0.020 / +0.032
      - 0 / 0
    * - ECO, slow
-     - +0.200 / +0.172
-     - +0.125 / +0.174
+     - +0.224 / +0.156
+     - +0.146 / +0.113
      - 0 / 0
    * - ECO, fast
-     - +2.298 / +2.283
-     - +0.050 / +0.045
+     - +2.442 / +2.422
+     - +0.030 / +0.039
      - 0 / 0
 
-The figures are the flow's routed timing. Without fill it reads fast-corner hold 3 ps above sign-off's on the base revision (+0.036 ns) and 2 ps above on the ECO revision (+0.048 ns), and setup within 1 ps. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
+The figures are the flow's routed timing. Without fill it reads fast-corner hold 3 ps below sign-off's on the base revision (+0.023 ns) and 4 ps below on the ECO revision (+0.034 ns), and setup within 1 ps. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
 
 Clocks
 ------
 
-clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. The clock generator drives the block's clock insertion, which release 1.2's tree changed. At its sign-off the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same (``runs/``, run 20).
+clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. The clock generator drives the block's clock insertion. Release 1.3 rebuilt the tree on the new outline, and at its sign-off the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same (``runs/``, run 21; the sign-off command's port skew check at each corner in the ``func`` mode).
 
 .. list-table::
    :header-rows: 1
@@ -186,15 +195,15 @@ clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 i
      - Typical corner
      - Fast corner
    * - clk_core
-     - 2.22 ns
-     - 1.43 ns
+     - 2.12 ns
+     - 1.40 ns
      - 0.99 ns
    * - clk_cfg
-     - 2.24 ns
-     - 1.44 ns
-     - 1.00 ns
+     - 2.04 ns
+     - 1.34 ns
+     - 0.94 ns
 
-Every port register lies within 0.27 ns of its clock's mean at the slow corner, 0.17 ns at typical and 0.11 ns at fast. Over all clk_core registers the insertion at the slow corner is 2.02 to 2.81 ns (mean 2.33 ns), and the SRAM clock pins are at 1.91 to 2.22 ns. Release 1.1.1's tree had 2.31, 1.50 and 1.04 ns at the clk_core port registers, so the chip's clock generator sees about 0.1 ns less insertion at the slow corner and 0.05 to 0.07 ns less at the others.
+Every port register lies within 0.25 ns of its clock's mean at the slow corner, 0.16 ns at typical and 0.14 ns at fast. Over all clk_core registers the insertion at the slow corner is 1.86 to 2.60 ns (mean 2.23 ns), and the SRAM clock pins are at 1.73 to 2.20 ns. Release 1.2's tree had 2.22, 1.43 and 0.99 ns at the clk_core port registers and 2.24, 1.44 and 1.00 ns at the clk_cfg ones, so the chip's clock generator sees about 0.1 ns less insertion on clk_core and 0.2 ns less on clk_cfg at the slow corner, and up to 0.06 ns less at the others. The two clocks' port registers now differ by 0.08 ns at the slow corner, which the block's timing of the paths between them includes.
 
 The AXI ports are timed on clk_cfg. You must drive and sample them with clk_cfg, or with a clock in phase with it at the ports.
 
@@ -247,6 +256,63 @@ Budgets count from the mean clock arrival at the port registers. Minimum input a
 All inputs are registered at the port except the clocks, the resets, ``hit_ready``, ``axi_rready`` and ``axi_bready``. ``hit_ready`` drives the enable of the skid stage next to its pin. ``axi_rready`` and ``axi_bready`` act directly on the response registers, which is well within their 6.3 ns. All outputs are driven from registers.
 
 In ``shift`` mode all ports have 20 ns of input and output delay in a 50 ns cycle.
+
+Spare cells
+-----------
+
+Release 1.3's base holds 60 groups of spare cells for a later metal-only fix; the ECO revision leaves them unconnected and where they are. Each group ``spare_gNN`` is 47.52 um of one cell row, and its cells stand in this order from the west: ``spare_gNN_nand2`` (``sg13g2_nand2_1``), ``_nor2`` (``sg13g2_nor2_1``), ``_inv_0`` and ``_inv_1`` (``sg13g2_inv_1``), ``_ao21`` (``sg13g2_a21o_1``), ``_oai21`` (``sg13g2_o21ai_1``), ``_xor2`` (``sg13g2_xor2_1``), ``_mux2`` (``sg13g2_mux2_1``), ``_buf4`` (``sg13g2_buf_4``), ``_flop`` (``sg13g2_sdfrbpq_1``), and three ``sg13g2_tielo`` cells ``_tie_0`` to ``_tie_2``. The group's 23 inputs, the flop's clock, reset, scan input and scan enable among them, are tied low on the nets ``spare_gNN_low_0`` to ``_low_2``, at most eight inputs a tie. Every output is open. All spares are placed FIXED, and the gates, ties and tie nets carry ``dont_touch``; the flops are outside every scan chain and every clock tree. To use a spare, cut its inputs from the tie net and route the fix to them in metal.
+
+The groups' lower left corners, from release 1.3's placement (the global placement log, ``Spares:`` lines, ``runs/``, run 21), by the line that each set of groups lies on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Line
+     - y (um)
+     - x (um)
+   * - 00 to 02
+     - Row 1's gap
+     - 75.60
+     - 831.84, 1,066.56, 1,300.80
+   * - 03 to 12
+     - Channel M, south line
+     - 257.04
+     - 5.28, 222.24, 463.20, 704.64, 945.60, 1,186.56, 1,427.52, 1,668.96, 1,909.92, 2,127.36
+   * - 13 to 21
+     - Channel M, north line
+     - 408.24
+     - 101.76, 342.72, 584.16, 825.12, 1,066.08, 1,307.04, 1,548.00, 1,789.44, 2,030.40
+   * - 22 to 25
+     - Row 2's gap
+     - 589.68
+     - 738.72, 948.96, 1,183.68, 1,394.40
+   * - 26 to 34
+     - Channel U
+     - 793.80
+     - 101.76, 342.72, 584.16, 825.12, 1,066.08, 1,307.04, 1,548.00, 1,789.44, 2,030.40
+   * - 35 to 38
+     - Row 3's gap
+     - 1,024.38
+     - 738.72, 948.96, 1,183.68, 1,394.40
+   * - 39 to 44
+     - Cross channel
+     - 1,175.58
+     - 107.52, 360.00, 612.48, 865.44, 1,117.92, 1,370.40
+   * - 45 to 46
+     - Row 4's gap
+     - 1,323.00
+     - 738.72, 1,046.40
+   * - 47 to 52
+     - Channel N, south line
+     - 1,530.90
+     - 107.52, 360.00, 612.48, 865.44, 1,117.92, 1,370.40
+   * - 53 to 59
+     - Channel N, north line
+     - 1,727.46
+     - 5.28, 233.76, 486.24, 739.20, 991.68, 1,244.16, 1,473.12
+
+No point of a cell row lies more than 158 um from a group. The project's spare cell check (``scripts/check_spares.tcl``) lists every group by name and place on both revisions' final databases and fails if a spare was removed, moved or connected to anything but its ties.
 
 Scan
 ----

@@ -210,3 +210,96 @@ The ECO revision on this base added 200 cells and resized 189 in its first round
 It reads setup +0.224 ns at the slow corner, hold +0.034 ns at the fast corner with the ECO's 0.06 ns uncertainty, 70.76 mW with 22.27 mW in the clock network and IR drop 0.14%. The ECO revision's own later checks (final layout, utilization band, spare cells, timing with fill and scan shift) were still running when this record was written and are not recorded here. The full deck with its density rules was not run on either filled layout of this run.
 
 What remains for release 1.3: one ``make signoff`` in a fresh clone with an empty ``build/`` in which both revisions and every project check pass, the full deck on both of its filled layouts with the notch windows' figures in ``signoff/pending`` re-derived on the new outline, the hand-off views, and the README, integration notes and ``runs/signoff.csv`` renewed from it.
+
+Release run
+-----------
+
+Release 1.3 was built from commit ``19e7807`` in a fresh clone with an empty ``build/``, by ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``. The run started at 20:39 and ended at 00:10, 3 h 31 min, longer than release 1.2's 2 h 33 min because the full deck ran beside it from 1 h 21 min in, as soon as the base's filled GDS was written. No check of ``make signoff`` failed (no ``signoff: ... FAILED`` line in the log), and the run renewed ``runs/signoff.csv``.
+
+.. code-block:: none
+
+   SIGNOFF PASS cutter_wdu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check_floorplan: PASS utilization 52.91% is inside the band of 52.5% up to but not including 53.5%
+   check_final_layout: PASS
+   check_spares: 60 groups, 780 cells, 180 tie nets
+   check_spares: PASS, 60 groups of spare cells fixed in place and tied low
+   fill_timing: func   slow        0.224 / 0.146             0.103 / 0.112       electrical violations 0 / 0
+   fill_timing: func   fast        2.446 / 2.426             0.020 / 0.032       electrical violations 0 / 0
+   fill_timing: PASS
+   hold_buffers: 1326 hold buffers, 21588 um2 of 1110788 um2 cell area, 1.94% (cap 8.0%)
+   clock_report: clk_core register skew 0.736 ns, limit up to 0.850 ns, PASS
+   clock_report: clk_core mean register insertion 2.227 ns, limit up to 2.327 ns, PASS
+   clock_report: clk_core SRAM lead on the registers' mean 0.278 ns, limit 0.000 to 0.500 ns, PASS
+   Scan: the netlist holds 7846 scan flops, 60 of them spare flops, and the chains 7786
+   XCHECK PASS
+   eco_count: 208 added, 210 resized, 0 removed, 0.58% of the basis (limit 3.00%)
+   eco_count: 96 moved, 0.13% of the basis (limit 2.00%)
+   eco_count: 8 macros, 0 moved
+   eco_count: hold cells 2.21% of 1114675 um2 cell area (cap 8.0%)
+   SIGNOFF PASS cutter_wdu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   check_final_layout: PASS
+   check_floorplan: PASS utilization 53.02% is inside the band of 52.5% up to but not including 53.5%
+   check_spares: PASS, 60 groups of spare cells fixed in place and tied low
+   fill_timing: func   slow        0.224 / 0.156             0.146 / 0.113       electrical violations 0 / 0
+   fill_timing: func   fast        2.442 / 2.422             0.030 / 0.039       electrical violations 0 / 0
+   fill_timing: PASS
+   Scan: chain 7  length   597  686 bits  pass
+
+Each figure that both records give equals the second full run's: the release run rebuilt synthesis, floorplan and placement from the committed files at eight threads, and the spare groups' places, the place of clk_core's first buffer, the sign-off figures and the ECO's counts came out the same. The ECO revision's own later checks, which the second full run did not record, all passed here: the final layout check (Activ 36.57%, Metal1 to Metal5 39.53 to 46.78%, TopMetal1 29.35% over the block's area; every window at least 34.6% Activ and 26.6% metal of its block part), the utilization band at 53.02%, the spare cell check, timing with grounded fill (setup +0.156 ns at slow, hold +0.039 ns at fast, no pin over 0.75 ns) and scan shift on its netlist.
+
+.. image:: 21-release-base.png
+   :width: 600
+
+The picture is the release's base layout (``make layout-png``), with the 60 spare groups ringed.
+
+.. list-table:: Release 1.3 against release 1.2 (sign-off command and project checks)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 20)
+     - Release 1.3, base
+     - Release 1.3, ECO
+   * - Bounding box, L-shaped core
+     - 4,207,400 um2, 3,653,797 um2
+     - 3,993,760 um2, 3,466,384 um2
+     - the same
+   * - Utilization
+     - 49.9% base, 50.0% ECO
+     - 52.91%
+     - 53.02%
+   * - Cell area, wire length
+     - 1,099,850 um2, 3,287,502 um (base)
+     - 1,110,788 um2, 3,317,190 um
+     - 1,114,675 um2, 3,317,704 um
+   * - Setup WNS, slow corner
+     - +0.207 ns base, +0.200 ns ECO
+     - +0.224 ns
+     - +0.224 ns
+   * - Hold WNS, fast and slow corner
+     - +0.036 and +0.144 ns base, +0.048 and +0.125 ns ECO
+     - +0.023 and +0.103 ns
+     - +0.034 and +0.146 ns (0.06 ns uncertainty)
+   * - Hold buffers
+     - 1.96% base, 2.21% ECO
+     - 1.94%
+     - 2.21%
+   * - Power, clock network
+     - 70.65 mW, 22.20 mW (base)
+     - 70.75 mW, 22.27 mW
+     - 70.76 mW, 22.27 mW
+   * - Skew, mean insertion, SRAM lead
+     - 0.792, 2.327, 0.307 ns
+     - 0.736, 2.227, 0.278 ns
+     - frozen to the base
+   * - Clock-pin slew at typical
+     - 63.2 ps
+     - 96.7 ps
+     - 95.3 ps
+   * - Static IR drop
+     - 0.12%
+     - 0.14% (1.71 mV)
+     - 0.14% (1.71 mV)
+
+The power goals of both configurations stay at 72.06 and 22.64 mW (base) and 72.08 and 22.63 mW (ECO): release 1.3's own figures plus 2% (72.17 and 22.72 mW) are higher.
+
+``make views`` wrote the base revision's hand-off views from the release run's final base databases (2 min 15 s), while the ECO revision was being built, which writes nothing in the base's folder; ``make views VIEW_REVISION=eco`` wrote the ECO revision's after the run (2 min 16 s). Both LEFs have the same pins. The LEF gives ``SIZE 2180 BY 1832``, and its pin centres are those of the integration notes.

@@ -404,6 +404,24 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (kit deck, main rules)
      - 418 cells added or resized, 70.76 mW, clock network 22.27 mW
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19 and 20.
+   * - `21, release run, base revision <21-area-recovery.rst>`__
+     - RTL to GDS in a fresh clone, fill, sign-off and every project check: SIGNOFF PASS (release 1.3)
+     - +0.224 (extracted)
+     - 0
+     - +0.103 slow, +0.023 fast, extracted
+     - 0
+     - 0 (kit deck, main rules); full deck in the record
+     - 1,110,788 um2, 52.91% utilization, 70.75 mW, clock network 22.27 mW, skew 0.736 ns, mean insertion 2.227 ns, 1.94% hold buffers
 
-RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19) and release 1.2 at commit ``f0f53c9`` (run 20). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of release 1.2's run for both revisions, and the sign-off command's record check compares later runs against them.
+   * - `21, release run, ECO revision <21-area-recovery.rst>`__
+     - ECO with its routed round, final, fill, sign-off and every project check: SIGNOFF PASS (release 1.3)
+     - +0.224 (extracted)
+     - 0
+     - +0.146 slow, +0.034 fast, extracted (0.06 ns uncertainty)
+     - 0
+     - 0 (kit deck, main rules); full deck in the record
+     - 418 cells added or resized, 96 moved; 53.02% utilization, 70.76 mW, clock network 22.27 mW
+
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20 and 21.
+
+RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19), release 1.2 at commit ``f0f53c9`` (run 20) and release 1.3 at commit ``19e7807`` (run 21). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of release 1.3's run for both revisions, and the sign-off command's record check compares later runs against them.
