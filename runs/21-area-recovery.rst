@@ -303,3 +303,53 @@ The picture is the release's base layout (``make layout-png``), with the 60 spar
 The power goals of both configurations stay at 72.06 and 22.64 mW (base) and 72.08 and 22.63 mW (ECO): release 1.3's own figures plus 2% (72.17 and 22.72 mW) are higher.
 
 ``make views`` wrote the base revision's hand-off views from the release run's final base databases (2 min 15 s), while the ECO revision was being built, which writes nothing in the base's folder; ``make views VIEW_REVISION=eco`` wrote the ECO revision's after the run (2 min 16 s). Both LEFs have the same pins. The LEF gives ``SIZE 2180 BY 1832``, and its pin centres are those of the integration notes.
+
+The full deck on the release layouts
+------------------------------------
+
+``signoff run signoff/cutter_wdu_drc_full.toml --only drc -D results=...`` was started at low priority on each revision's filled GDS as soon as the release run had written it: on the base at 22:01 and on the ECO revision at 23:33, each in its own output folder. The base revision's filled GDS was ``7718dda49dc03328581423da070625f2`` (MD5) and the ECO revision's ``582be044a05a1732825d58988336877c``. On the base revision it took 3 h 04 min (11,066 s, beside the release run and the ECO revision's deck) and ended OPEN, every failing item on a row of ``signoff/pending`` that names this configuration:
+
+.. code-block:: none
+
+   OPEN  drc          3 of 10 items passed, 11066 s
+           fail rule/AFil.g2: 4 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (1600.00, 1200.00), (1600.00, 1432.00), (1780.00, 1200.00) and 1 more
+           fail rule/M1Fil.h: 3 of ... at (1600.00, 1432.00), (1780.00, 1200.00), (1780.00, 1432.00)
+           fail rule/M2Fil.h: 4 of ... at (1600.00, 1200.00), (1600.00, 1432.00), (1780.00, 1200.00) and 1 more
+           fail rule/M3Fil.h: 4 of ... at (1600.00, 1200.00), (1600.00, 1432.00), (1780.00, 1200.00) and 1 more
+           fail rule/M4Fil.h: 2 of ... at (1600.00, 1432.00), (1780.00, 1432.00)
+           fail rule/M5Fil.h: 3 of ... at (1600.00, 1432.00), (1780.00, 1200.00), (1780.00, 1432.00)
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1090.00, 916.00)
+   SIGNOFF PARTIAL cutter_wdu_drc_full (not signed off): 0 passed; open: drc
+
+The deck ran 862 rules: its main rules, the six extra rule sets and the density rules, with no marker outside the density items. The markers stand at the centres of the four 800 um windows at x 1,200 and 1,380 um and y 800 and 1,032 um, which reach furthest into the notch. The deck's density report gives, for each, the block's part of the window and the layer's area in it; the layer covers 35.7 to 51.7% of the block's part, and 9.4 to 24.8% of the full 640,000 um2 window against the rule's 25%:
+
+.. list-table:: The four notch windows (base revision, the deck's density report)
+   :header-rows: 1
+
+   * - Window (lower left)
+     - Block's part
+     - Needed from the block alone
+     - Activ
+     - Failing metal layers
+   * - (1,200, 800)
+     - 402,621 um2
+     - 39.7%
+     - 39.5% (24.8% of the window)
+     - Metal2, Metal3
+   * - (1,200, 1,032)
+     - 292,653 um2
+     - 54.7%
+     - 36.0%
+     - Metal1 to Metal5
+   * - (1,380, 800)
+     - 312,477 um2
+     - 51.2%
+     - 40.8%
+     - Metal1, Metal2, Metal3, Metal5
+   * - (1,380, 1,032)
+     - 160,749 um2
+     - 99.5%
+     - 37.4%
+     - Metal1 to Metal5
+
+The ECO revision's density rules ended with the same four windows, and Metal4 also in the window at (1,380, 800), at 24.8% of the full window; those figures are in the reasons of ``signoff/pending``. Its extra rule sets were still running when this record was written, so the full deck's verdict on the ECO revision's filled layout is not recorded here.
