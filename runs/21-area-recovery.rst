@@ -352,4 +352,4 @@ The deck ran 862 rules: its main rules, the six extra rule sets and the density 
      - 37.4%
      - Metal1 to Metal5
 
-The ECO revision's density rules ended with the same four windows, and Metal4 also in the window at (1,380, 800), at 24.8% of the full window; those figures are in the reasons of ``signoff/pending``. Its extra rule sets were still running when this record was written, so the full deck's verdict on the ECO revision's filled layout is not recorded here.
+The ECO revision's density rules ended with the same four windows, and Metal4 also in the window at (1,380, 800), at 24.8% of the full window; those figures are in the reasons of ``signoff/pending``. When this record was written, the deck's main rules (front, back and well tables) and five of its six extra rule sets had ended on the ECO revision's filled layout with no marker (their KLayout reports, read directly); the sixth extra rule set, on one thread like the others, was still running after 2 h 25 min, so the sign-off command's verdict for the full deck on the ECO revision is not recorded here.

@@ -31,7 +31,7 @@ Release 1.3's targets against its measured figures (runs/21, release run):
 | Routing, antennas, LVS, DRC (kit deck, main rules) | clean | clean | clean |
 | Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 36.6%, GatPoly 17.8%, Metal1 to Metal5 40.2 to 47.5%, TopMetal1 30.5%; every 800 um window at least 34.6% Activ and 27.9% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 36.6%, Metal1 to Metal5 39.5 to 46.8%, TopMetal1 29.4%; lowest window 26.6% metal; the same items left to the chip |
 | Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.146 ns at slow, hold +0.032 ns at fast, no transition miss | setup +0.156 ns at slow, hold +0.039 ns at fast, no pin over 0.75 ns |
-| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | 862 rules, 3 h 04 min: no marker but on the density items left to the chip in `signoff/pending` (TM2.c, and AFil.g2 and Metal1 to Metal5 in the four windows that reach furthest into the notch) (runs/21) | started beside the release run; its record was not complete when this README was written (runs/21) |
+| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | 862 rules, 3 h 04 min: no marker but on the density items left to the chip in `signoff/pending` (TM2.c, and AFil.g2 and Metal1 to Metal5 in the four windows that reach furthest into the notch) (runs/21) | density rules: the same four windows, and Metal4 in one more; the main rules and five of the six extra rule sets ended with no marker; the sixth was still running when this README was written, so the command's verdict is not recorded (runs/21) |
 | Outline | L, notch 30% x 40% at the northeast, at most 3,994,000 um2 (53% utilization) | 2,180 x 1,832 um (3,993,760 um2), notch 654 x 732.8 um, nothing in it | frozen to the base |
 | Utilization of the L-shaped core | 53% | 52.91% | 53.02% |
 | Spare cells | groups within about 150 um of every row, 0.5 to 1% of cell area | 60 groups, 10,778 um2 (0.97%), every row within 158 um, fixed and tied | the same 60 groups, unconnected and in place |
