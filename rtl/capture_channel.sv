@@ -192,8 +192,6 @@ module capture_channel
     end
   end
 
-  assign baseline = mean[19:8];
-
   // subtract the baseline, or the samples for negative pulses
   logic [11:0]        minuend0;
   logic [11:0]        minuend1;
@@ -219,15 +217,18 @@ module capture_channel
   assign crossing = ((difference0 >= threshold) && (previous_difference1 < threshold))
                  || ((difference1 >= threshold) && (difference0 < threshold));
 
-  // register the outputs
+  // Register the outputs. The baseline is taken from the same word as the
+  // settled flag, so one read of both never mixes two words.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       settled <= 1'b0;
+      baseline <= '0;
       self_trigger <= 1'b0;
     end else begin
       word_valid <= word_enabled;
       settled <= tracking;
+      baseline <= word_baseline;
       self_trigger <= tracking && cfg.self_trigger_enable && crossing;
     end
   end

@@ -151,8 +151,10 @@ module coef_store
     end
   end
 
-  // Drive the macro pins from flops
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Drive the macro pins from flops. The enable is cleared synchronously,
+  // like the other pin flops kept free of an asynchronous reset, so the
+  // reset reaches A_MEN only through a timed data path.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_enable <= 1'b0;
     end else begin

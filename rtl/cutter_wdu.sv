@@ -82,6 +82,7 @@ module cutter_wdu
 
   // time base
   logic [TIME_BITS-1:0]  time_now;
+  logic [TIME_BITS-1:0]  time_read;
   logic [EPOCH_BITS-1:0] epoch;
   logic                  sync_pulse;
 
@@ -90,6 +91,7 @@ module cutter_wdu
     .rst_n        (core_rst_n),
     .sync_aligned (sync_aligned),
     .time_now     (time_now),
+    .time_read    (time_read),
     .epoch        (epoch),
     .sync_pulse   (sync_pulse)
   );
@@ -464,7 +466,7 @@ module cutter_wdu
     .fifo_level      (fifo_level),
     .in_flight       (in_flight),
     .epoch           (epoch),
-    .time_now        (time_now),
+    .time_read       (time_read),
     .records_count   (records_count),
     .baseline        (baseline),
     .settled         (settled),

@@ -50,11 +50,19 @@ module hit_fifo
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pin_enable <= 1'b0;
       write_pointer <= '0;
     end else begin
-      write_pin_enable <= write_enable;
       write_pointer <= write_pointer + 9'(write_enable);
+    end
+  end
+
+  // Clear the pin enables synchronously, so the reset reaches the macro's
+  // enables only through timed data paths
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pin_enable <= 1'b0;
+    end else begin
+      write_pin_enable <= write_enable;
     end
   end
 
@@ -81,14 +89,20 @@ module hit_fifo
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
-      read_pin_enable <= 1'b0;
       read_access <= 1'b0;
       read_landed <= 1'b0;
     end else begin
       read_pointer <= read_pointer + 9'(read_issue);
-      read_pin_enable <= read_issue;
       read_access <= read_pin_enable;
       read_landed <= read_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pin_enable <= 1'b0;
+    end else begin
+      read_pin_enable <= read_issue;
     end
   end
 

@@ -36,7 +36,7 @@ module register_file
   input  logic [8:0]                       fifo_level,
   input  logic [CHANNELS-1:0]              in_flight,
   input  logic [EPOCH_BITS-1:0]            epoch,
-  input  logic [TIME_BITS-1:0]             time_now,
+  input  logic [TIME_BITS-1:0]             time_read,
   input  logic [31:0]                      records_count,
   input  logic [CHANNELS-1:0][11:0]        baseline,
   input  logic [CHANNELS-1:0]              settled,
@@ -138,7 +138,7 @@ module register_file
           core_access = 1'b1;
         end
         3'd3: begin
-          access_data = time_now[31:0];
+          access_data = time_read[31:0];
           core_access = 1'b1;
         end
         3'd4: begin
@@ -275,7 +275,7 @@ module register_file
     if (!rst_n) begin
       time_high <= '0;
     end else if (time_low_read) begin
-      time_high <= time_now[47:32];
+      time_high <= time_read[47:32];
     end
   end
 

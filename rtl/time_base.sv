@@ -7,6 +7,7 @@ module time_base
   input  logic                  rst_n,
   input  logic                  sync_aligned,
   output logic [TIME_BITS-1:0]  time_now,
+  output logic [TIME_BITS-1:0]  time_read,
   output logic [EPOCH_BITS-1:0] epoch,
   output logic                  sync_pulse
 );
@@ -18,6 +19,7 @@ module time_base
   // that far below zero and reads 0 at that word.
   localparam logic [TIME_BITS-1:0] TIME_START = '0 - TIME_BITS'(2 + CAPTURE_LATENCY);
 
+  logic time_started;
   logic sync_previous;
   logic sync_edge;
   logic low_full;
@@ -32,12 +34,14 @@ module time_base
       sync_previous <= 1'b1;
       sync_pulse <= 1'b0;
       time_now <= TIME_START;
+      time_started <= 1'b0;
       low_full <= &TIME_START[CHUNK_BITS-1:0];
       middle_full <= &TIME_START[2*CHUNK_BITS-1:0];
       epoch <= '0;
     end else begin
       sync_previous <= sync_aligned;
       sync_pulse <= sync_edge;
+      time_started <= time_started || sync_edge || low_full;
 
       if (sync_edge) begin
         time_now <= '0;
@@ -57,5 +61,9 @@ module time_base
       end
     end
   end
+
+  // Give register reads 0 until the count reaches 0 at the first word, or a
+  // sync clears it. low_full is first set while the count stands at -1.
+  assign time_read = time_started ? time_now : '0;
 
 endmodule
