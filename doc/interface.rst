@@ -110,9 +110,9 @@ Both clocks run during reset. Each reset port passes through a two-flop synchron
      - Every register to its default (every channel disabled), the AXI slave
      - Everything in the core, SRAM contents
 
-While ``rst_core_n`` is in effect, ``hit_valid`` is low, and every AXI access to a core resource (the coefficient store and the registers marked *core* below) answers SLVERR. A store access that is waiting when the core reset asserts also answers SLVERR. While ``rst_cfg_n`` is in effect, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and a transaction in progress is dropped without a response. A configuration reset disables every channel, with the effect of a disable described under Windows. A store write that the core has already taken when the configuration reset arrives still completes, and a store access in the first 16 clk_cfg cycles after a configuration reset ends waits until they have passed, so that a late answer to a dropped access is never taken for a new one. The first access after either reset ends is served normally.
+While ``rst_core_n`` is in effect, ``hit_valid`` is low, and every AXI access to a core resource (the coefficient store and the registers marked *core* below) answers SLVERR. A store access that is waiting when the core reset asserts also answers SLVERR. While ``rst_cfg_n`` is in effect, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and a transaction in progress is dropped without a response. A configuration reset disables every channel, with the effect of a disable described under Windows. A store write that the core has already taken when the configuration reset arrives still completes, and a store access in the first 16 clk_cfg cycles after a configuration reset ends waits until they have passed, so that a late answer to a dropped access is never taken for a new one. A store write refused for its strobes, and a store access during a core reset, answer at once, also in those cycles. The first access after either reset ends is served normally.
 
-After ``rst_core_n`` releases, the first word is the one sampled at the third rising clk_core edge after ``rst_core_n`` goes high. The time base counts from 0 at that word, the epoch is 0, every ring is empty, and each enabled channel acquires its baseline on that word. ``trig_in`` or ``sync_in`` held high through the reset is not an edge at the first word.
+After ``rst_core_n`` releases, the first word is the one sampled at the third rising clk_core edge after ``rst_core_n`` goes high. The time base counts from 0 at that word, the epoch is 0, every ring is empty, and each enabled channel acquires its baseline on that word. A ``TIME_LOW`` read before the first word returns 0, with ``TIME_HIGH`` 0. The first word never holds a rising edge of ``trig_in`` or ``sync_in``.
 
 Capture
 -------
@@ -124,7 +124,7 @@ Baseline
 
 The baseline mean ``m`` is a 20-bit unsigned number with 8 fraction bits. The baseline used for subtraction is ``b = min(4095, (m + 128) >> 8)``. For each word with samples ``s0`` and ``s1`` the tracker does exactly one of the following, in this order of precedence.
 
-1. **Acquire** at the first word after the channel is enabled, the first word after a core reset ends while it is enabled, and the word at which the veto timer reaches ``64 * timeout`` (when ``timeout`` is not 0): ``m = (s0 + s1) << 7``. The settle counter is loaded with ``16 * settle``, the hold-off counter and veto timer are cleared, and ``b`` for this word is taken from the new ``m``.
+1. **Acquire** at the first word after the channel is enabled, the first word after a core reset ends while it is enabled, and the word after the one whose advance brings the veto timer to ``64 * timeout`` (when ``timeout`` is not 0): ``m = (s0 + s1) << 7``. The settle counter is loaded with ``16 * settle``, the hold-off counter and veto timer are cleared, and ``b`` for this word is taken from the new ``m``.
 2. **Settle** while the settle counter is not 0: update ``m`` (below) and count the settle counter down. The veto band is not checked.
 3. **Track** otherwise. The word is in band when ``|s0 - b| <= veto_band`` and ``|s1 - b| <= veto_band``. A word out of band loads the hold-off counter with ``holdoff``. An in-band word with the hold-off counter above 0 counts it down. An in-band word with the counter at 0 updates ``m`` and clears the veto timer. Every track word that does not update ``m`` advances the veto timer by one.
 
@@ -155,7 +155,7 @@ A channel locks at most two windows at once. A trigger is accepted when all of t
 - fewer than two windows of the channel are locked,
 - none of the ``127 - min(P, R)`` words still to be written after ``t`` for this window holds the first word of another locked window of the channel.
 
-An accepted window locks its 128 words at once. It is *complete* when its last word ``f + 127`` has been written, and it then joins the window queue. The lock is released once the filter has read the window. The ring *stalls* at a word whose write address holds the first word of a locked window. A stalled word is not written, and the valid run ends. The third rule above means that a window once accepted is always completed without a stall, so its 128 words are consecutive samples.
+An accepted window locks its 128 words at once. It is *complete* when its last word ``f + 127`` has been written, and it then joins the window queue. The lock is released once the filter has read the window. This happens at a word between the window's completion and the word sampled when its header first appears on ``hit_data``. Which word is free. The ring *stalls* at a word whose write address holds the first word of a locked window. A stalled word is not written, and the valid run ends. The third rule above means that a window once accepted is always completed without a stall, so its 128 words are consecutive samples.
 
 Two accepted windows of one channel may overlap (pile-up within one window length), and then share ring words.
 
@@ -271,7 +271,7 @@ The filter handles one window in ``32 * ceil(256 / L)`` clk_core cycles, with ``
 Registers
 ---------
 
-The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide, and writes honour ``axi_wstrb`` byte by byte. Address bits 1 and 0 are ignored, so every access is taken as aligned to its 32-bit word. Reserved bits read 0 and ignore writes. Writes to read-only registers are ignored and answer OKAY. Addresses that hold no register answer DECERR (``2'b11``) and read 0. Registers marked *core* are core resources.
+The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide, and writes honour ``axi_wstrb`` byte by byte. Address bits 1 and 0 are ignored, so every access is taken as aligned to its 32-bit word. Reserved bits read 0 and ignore writes. Writes to read-only registers are ignored and answer OKAY. Addresses that hold no register answer DECERR (``2'b11``) and read 0. Registers marked *core* are core resources. A read of a core register gives its value after one word sampled between eight clk_core edges before the read handshake and the read response.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -287,7 +287,7 @@ The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide, a
    * - 0x004
      - ``STATUS``
      - RO
-     - 0 core in reset, 1 filter busy, 2 unfolder busy, 3 hit FIFO empty, 12:4 hit FIFO level (0 to 256), 19:16 windows in flight per channel. Bits other than 0 read 0 during a core reset.
+     - 0 core in reset, 1 filter busy, 2 unfolder busy, 3 hit FIFO empty, 12:4 hit FIFO level (0 to 256), 19:16 windows in flight per channel. Bits 3 and 12:4 count the records in the FIFO's memory. Up to two more can wait at ``hit_data``. Bits other than 0 read 0 during a core reset.
    * - 0x008
      - ``EPOCH``
      - RO, core
@@ -347,7 +347,7 @@ Each channel ``c`` has eight registers at ``0x100 + 0x20 * c``.
      - RO, core
      - Triggers lost, modulo 2^32
 
-Register changes take effect in the core within two clk_core cycles of the write response. A configuration reset returns ``CH_UNFOLD`` to its defaults, and windows still in flight use the defaults from then on. A field changed while a channel is enabled acts from the next word. Change ``CH_TRIGGER``, ``CH_BASELINE_CFG`` and ``CH_TIMING`` only while the channel is disabled if you need exact results, and ``CH_UNFOLD`` only while the channel has no window in flight.
+A write to a channel register acts from one word sampled between two clk_core edges before its write handshake and the edge at which ``axi_bvalid`` rises. Which word is free, and it can differ between the fields of one write. A configuration reset returns ``CH_UNFOLD`` to its defaults, and windows still in flight use the defaults from then on. Change ``CH_TRIGGER``, ``CH_BASELINE_CFG`` and ``CH_TIMING`` only while the channel is disabled if you need exact results, and ``CH_UNFOLD`` only while the channel has no window in flight. When ``P`` is raised while the channel is enabled, ``R`` counts on from the old ``P``, so the windows of triggers in the following words can be shortened.
 
 Coefficient store
 -----------------
@@ -369,7 +369,7 @@ The store holds 256 words at byte addresses 0x400 to 0x7FC (word ``w`` at ``0x40
 Store accesses follow these rules:
 
 - Only full-word writes are taken. A write with ``axi_wstrb`` other than ``4'hF`` answers SLVERR and changes nothing.
-- A write to a kernel or template word of a channel that is enabled, or has a window in flight (locked, queued, in the filter or in the unfolder), answers SLVERR and changes nothing. Words 32 to 63 of a channel can be written at any time.
+- A write to a kernel or template word of a channel that is enabled, or has a window in flight (locked, queued, in the filter or in the unfolder), answers SLVERR and changes nothing. Words 32 to 63 of a channel can be written at any time. A window leaves flight when the unfolder stops on it, at the latest 24 clk_core cycles after its last record, or 120 cycles after a header without records, first appears on ``hit_data``. ``STATUS`` bits 19:16 show it.
 - Reads are allowed at any time and return the stored word, also while the filter and unfolder use the store.
 - Every store access answers within 32 clk_core cycles after the core takes it. The store's cycles alternate between the filter's tap reads and the other users. In the other users' cycles a template load for the unfolder goes before an AXI access, except that an AXI access that has waited 24 cycles goes next, so that the bound holds while a 16-word template load is under way.
 - During a core reset every store access answers SLVERR.
