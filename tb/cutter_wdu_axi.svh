@@ -10,6 +10,8 @@
   int reads_outstanding = 0;
   longint write_accept_word = 0;
   longint write_response_word = 0;
+  longint read_accept_word = 0;
+  longint read_response_word = 0;
   int write_latency = 0;
   int read_latency = 0;
   int filter_lanes = 0;
@@ -146,12 +148,14 @@
       if (axi_rvalid && axi_rready && taken) begin
         request_read_response = int'(axi_rresp);
         request_read_data = axi_rdata;
+        read_response_word = word_now + 1;
         read_latency = int'(word_now + 1 - accepted);
         break;
       end
       if (axi_arvalid && axi_arready) begin
         taken = 1'b1;
         accepted = word_now + 1;
+        read_accept_word = accepted;
         #(drive_delay);
         axi_arvalid = 1'b0;
       end

@@ -58,6 +58,8 @@
 
   int history_d0 [CHANNELS][HISTORY];
   int history_d1 [CHANNELS][HISTORY];
+  int history_baseline [CHANNELS][HISTORY];
+  bit history_settled [CHANNELS][HISTORY];
   longint history_word [CHANNELS][HISTORY];
 
   trigger_t triggers [CHANNELS][$];
@@ -182,6 +184,8 @@
       result = capture_step(model_state[c], model_config[c], s0, s1, trig_edge);
       history_d0[c][slot] = result.d0;
       history_d1[c][slot] = result.d1;
+      history_baseline[c][slot] = result.baseline;
+      history_settled[c][slot] = result.settled;
       history_word[c][slot] = word;
       if (result.trigger) begin
         trigger.word = word;

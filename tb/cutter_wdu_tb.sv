@@ -182,6 +182,7 @@ module cutter_wdu_tb;
   longint word_now = 0;
   longint cycle_count = 0;
   int pedestal [CHANNELS] = '{200, 200, 200, 200};
+  int later_offset [CHANNELS] = '{0, 0, 0, 0};
   pulse_t pulses [CHANNELS][$];
   int sample_offset [CHANNELS][longint];
   bit trig_schedule [longint];
@@ -218,7 +219,7 @@ module cutter_wdu_tb;
 
   function automatic int sample_value(int channel, longint sample);
     int value;
-    value = pedestal[channel];
+    value = pedestal[channel] + (sample % 2 == 1 ? later_offset[channel] : 0);
     foreach (pulses[channel][i])
       if (sample >= pulses[channel][i].start_sample && sample < pulses[channel][i].start_sample + PULSE_SAMPLES)
         value += pulse_value(pulses[channel][i].amplitude, PULSE_SHAPE[sample - pulses[channel][i].start_sample]);

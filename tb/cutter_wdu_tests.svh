@@ -444,23 +444,51 @@
     release_resets(1'b1, 1'b0);
   endtask
 
-  // TIME_LOW reads timed to land from the last cycles of a core reset to the first words after it. The time base
-  // is one 48-bit count that reaches 0 at the first word, so TIME_HIGH must extend each TIME_LOW value, also
-  // while that count is still below 0.
+  // A TIME_LOW read gives the count of one word from eight clk_core edges before its handshake up to its response,
+  // or 0 while that word comes before the first word
+  function automatic void check_time_read(logic [31:0] low, logic [31:0] high, longint first_word, longint accepted,
+                                          longint answered);
+    longint count;
+    longint lowest;
+    longint highest;
+    bit found;
+    check(high == 32'h0, $sformatf("TIME_HIGH reads %08h after a TIME_LOW read of %08h, expected 0", high, low));
+    found = 1'b0;
+    lowest = -1;
+    highest = -1;
+    for (longint word = accepted - 8; word <= answered; word++) begin
+      count = word < first_word ? 0 : word - first_word;
+      if (lowest < 0)
+        lowest = count;
+      highest = count;
+      if (longint'(low) == count)
+        found = 1'b1;
+    end
+    check(found, $sformatf("TIME_LOW reads %08h with handshake word %0d and response word %0d, expected %0d to %0d",
+                           low, accepted, answered, lowest, highest));
+  endfunction
+
+  // TIME_LOW reads timed to land from the last cycles of a core reset to the first words after it
   task automatic time_after_core_reset();
     logic [31:0] low;
     logic [31:0] high;
+    logic [31:0] data;
     int response;
     longint issued;
-    longint answered;
     longint release_word;
-    longint value;
+    longint first_word;
+    longint edge_now;
+    longint release_edge;
+    longint handshake;
+    longint accepted;
+    longint answered;
+    int lead;
     int answers;
     int before_zero;
     $display("TIME_LOW reads across the release of a core reset");
     answers = 0;
     before_zero = 0;
-    for (int lead = 0; lead < 6; lead++) begin
+    for (int offset = 0; offset < 6; offset++) begin
       @(posedge clk_cfg);
       fork
         begin
@@ -468,32 +496,78 @@
           assert_resets(1'b1, 1'b0);
           repeat (4) @(posedge clk_core);
           release_word = word_now + 2;
+          first_word = word_now + 4;
           release_resets(1'b1, 1'b0);
         end
         begin
-          repeat (lead) @(posedge clk_cfg);
+          repeat (offset) @(posedge clk_cfg);
           issued = word_now;
           axi_read_now(TIME_LOW, low, response);
-          answered = word_now;
         end
       join
       if (response == SLVERR)
         continue;
       check(response == OKAY, $sformatf("TIME_LOW read after a core reset answers %0d", response));
+      accepted = read_accept_word;
+      answered = read_response_word;
       read_register(TIME_HIGH, high, response);
       check(response == OKAY, $sformatf("TIME_HIGH read after a core reset answers %0d", response));
-      value = longint'($signed({high[15:0], low}));
-      $display("  read issued %0d words before the release reads time %0d", release_word - issued, value);
+      $display("  read issued %0d words before the release reads time %0d", release_word - issued,
+               longint'($signed({high[15:0], low})));
       answers++;
-      if (value < 0)
+      if (accepted < first_word)
         before_zero++;
-      check(value >= issued - release_word - 16 && value <= answered - release_word + 4,
-            $sformatf("TIME_HIGH and TIME_LOW read %04h_%08h, the bench counts %0d to %0d words from the reset's end",
-                      high[15:0], low, issued - release_word - 16, answered - release_word + 4));
+      check_time_read(low, high, first_word, accepted, answered);
       repeat (16) @(posedge clk_core);
     end
     $display("  %0d TIME_LOW reads answered, %0d of them before the first word", answers, before_zero);
     check(answers > 0, "no TIME_LOW read answered after a core reset");
+
+    // Measure the cycles from the start of a read to its handshake
+    @(posedge clk_cfg);
+    edge_now = word_now + 1;
+    axi_read_now(ID, data, response);
+    lead = int'(read_accept_word - edge_now);
+    wait_words(8);
+
+    // Release a 10-cycle reset in mid-traffic just after edge n and read TIME_LOW with its handshake at n + k
+    $display("TIME_LOW reads with handshakes 1 to 7 cycles after a 10-cycle core reset");
+    fork
+      random_traffic(700);
+    join_none
+    for (int k = 1; k <= 7; k++) begin
+      @(posedge clk_cfg);
+      edge_now = word_now + 1;
+      release_edge = edge_now + 12 + lead + k % 2;
+      handshake = release_edge + k;
+      fork
+        begin
+          while (word_now + 1 < release_edge - 10)
+            @(posedge clk_core);
+          assert_resets(1'b1, 1'b0);
+          repeat (10) @(posedge clk_core);
+          first_word = word_now + 4;
+          release_resets(1'b1, 1'b0);
+        end
+        begin
+          while (word_now + 1 < handshake - lead)
+            @(posedge clk_cfg);
+          axi_read_now(TIME_LOW, low, response);
+        end
+      join
+      check(read_accept_word == handshake, $sformatf("TIME_LOW handshake at word %0d, planned for word %0d",
+                                                     read_accept_word, handshake));
+      check(response == OKAY, $sformatf("TIME_LOW read with handshake at n + %0d answers %0d", k, response));
+      accepted = read_accept_word;
+      answered = read_response_word;
+      read_register(TIME_HIGH, high, response);
+      check(response == OKAY, $sformatf("TIME_HIGH read after a core reset answers %0d", response));
+      $display("  handshake at n + %0d, first word at n + %0d: TIME_LOW %08h, TIME_HIGH %08h", accepted - release_edge,
+               first_word - release_edge, low, high);
+      check_time_read(low, high, first_word, accepted, answered);
+      wait_words(30);
+    end
+    wait (traffic_on == 1'b0);
   endtask
 
   task automatic reset_campaign(int kind);
@@ -1548,7 +1622,142 @@
       pedestal[c] = 200;
       wait_words(20);
     end
+    baseline_reads_across_acquire();
     check_counters();
+  endtask
+
+  // CH_BASELINE reads against the model's b and settled state per word
+
+  typedef struct {
+    longint accepted;
+    longint answered;
+    logic [31:0] data;
+  } baseline_read_t;
+
+  baseline_read_t baseline_reads [$];
+
+  function automatic logic [31:0] baseline_word(int channel, longint word);
+    int slot;
+    slot = int'(word % HISTORY);
+    return {15'h0, history_settled[channel][slot], 4'h0, 12'(history_baseline[channel][slot])};
+  endfunction
+
+  // A read reflects one word from eight clk_core edges before its handshake up to its response
+  function automatic void check_baseline_read(int channel, baseline_read_t read);
+    string seen;
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint low;
+    low = read.accepted - 8;
+    seen = "";
+    previous = 32'hFFFF_FFFF;
+    for (longint word = low; word <= read.answered; word++) begin
+      if (history_word[channel][int'(word % HISTORY)] != word || is_uncertain(channel, word)) begin
+        fail($sformatf("channel %0d CH_BASELINE read at word %0d: the model does not know word %0d", channel,
+                       read.accepted, word));
+        return;
+      end
+      value = baseline_word(channel, word);
+      if (value == read.data)
+        return;
+      if (value != previous)
+        seen = $sformatf("%s %08h from %0d", seen, value, word);
+      previous = value;
+    end
+    fail($sformatf("channel %0d CH_BASELINE reads %08h (handshake word %0d, response word %0d), no word from %0d has it:%s",
+                   channel, read.data, read.accepted, read.answered, low, seen));
+  endfunction
+
+  // Read CH_BASELINE back to back until the given word
+  task automatic baseline_read_train(int channel, longint stop);
+    baseline_read_t read;
+    logic [31:0] data;
+    int response;
+    @(posedge clk_cfg);
+    while (word_now < stop) begin
+      axi_read_now(channel_address(channel, CH_BASELINE), data, response);
+      check(response == OKAY, $sformatf("channel %0d CH_BASELINE read answers %0d", channel, response));
+      read.data = data;
+      read.accepted = read_accept_word;
+      read.answered = read_response_word;
+      baseline_reads.push_back(read);
+    end
+  endtask
+
+  // Step the input of a settled channel out of the veto band and read CH_BASELINE through the time-out, the
+  // re-acquire and the settle words. The step moves by one word in each round, so that over all rounds the reads
+  // fall on every phase of the acquire word.
+  task automatic baseline_reads_across_acquire();
+    int channel;
+    longint step;
+    longint acquire;
+    longint settled_from;
+    int rounds;
+    int cadence;
+    int acquired_reads;
+    int tracked_reads;
+    int total;
+    baseline_read_t read;
+    $display("baseline: CH_BASELINE reads across a time-out re-acquire");
+    channel = 2;
+    later_offset[channel] = 1;
+    total = 0;
+    acquired_reads = 0;
+    tracked_reads = 0;
+    cadence = 0;
+    rounds = 12;
+    for (int round = 0; round < rounds; round++) begin
+      pedestal[channel] = 1000;
+      setup_channel(channel, CONTROL_ENABLE, trigger_value(100, 32), baseline_value(4, 0, 10), timing_value(2, 1),
+                    unfold_value(256, 4, 12));
+      wait_words(80);
+      expect_register(channel_address(channel, CH_BASELINE), 32'h0001_03E9);
+
+      // step to 2200 and 2201, acquire 64 track words later
+      baseline_reads.delete();
+      @(posedge clk_cfg);
+      step = word_now + 24 + round;
+      fork
+        begin
+          wait_until_word(step - 2);
+          pedestal[channel] = 2200;
+        end
+        baseline_read_train(channel, step + 64 + 33 + 40);
+      join
+      wait_words(MODEL_LAG + 8);
+
+      // find the acquire word in the model
+      acquire = -1;
+      for (longint word = step - 4; word < step + 80; word++)
+        if (history_word[channel][int'(word % HISTORY)] == word && baseline_word(channel, word) == 32'h0000_0899) begin
+          acquire = word;
+          break;
+        end
+      check(acquire >= 0, $sformatf("round %0d: the model has no acquire of b 2201 after the step", round));
+      settled_from = acquire + 33;
+      foreach (baseline_reads[i]) begin
+        read = baseline_reads[i];
+        check_baseline_read(channel, read);
+        if (read.data == 32'h0000_0899)
+          acquired_reads++;
+        if (read.data == 32'h0001_0899)
+          tracked_reads++;
+        if (i > 0 && read.accepted - baseline_reads[i - 1].accepted > cadence)
+          cadence = int'(read.accepted - baseline_reads[i - 1].accepted);
+      end
+      total += baseline_reads.size();
+      $display("  round %0d: acquire at word %0d, settled from word %0d, %0d reads from word %0d", round, acquire,
+               settled_from, baseline_reads.size(), baseline_reads[0].accepted);
+      disable_channel(channel);
+      wait_words(20);
+    end
+    later_offset[channel] = 0;
+    pedestal[channel] = 200;
+    $display("  %0d reads, at most %0d clk_core cycles apart, %0d read b 2201 unsettled, %0d settled", total, cadence,
+             acquired_reads, tracked_reads);
+    check(cadence > 0 && cadence <= rounds, $sformatf("CH_BASELINE reads come %0d cycles apart, more than the %0d rounds",
+                                                      cadence, rounds));
+    check(acquired_reads > 0 && tracked_reads > 0, "no CH_BASELINE read fell in the settle words or after them");
   endtask
 
   // Sync with windows queued and one window straddling it
