@@ -302,8 +302,9 @@ module register_file
     assign bank_write = reg_request && reg_write && channel_space && channel_index == 2'(c)
                         && register_index <= 3'd4;
 
-    // Open the gate during reset as well. A simulator that starts with the
-    // reset already low sees no reset edge, and the bank would keep no default.
+    // Open the gate during reset, which the bank takes at a clock edge. The
+    // reset then reaches the values that the core reads through timed paths,
+    // not through the flops' clear arcs.
     assign bank_enable = bank_write || !rst_n;
 
     clock_gate u_bank_gate (
@@ -313,7 +314,7 @@ module register_file
       .gated_clock (bank_clock)
     );
 
-    always_ff @(posedge bank_clock or negedge rst_n) begin
+    always_ff @(posedge bank_clock) begin
       if (!rst_n) begin
         settings.enable <= 1'b0;
         settings.self_trigger_enable <= 1'b0;
