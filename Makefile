@@ -55,9 +55,9 @@ FORCE:
 $(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/settings/synth.mk flow/synth_keep.tcl))
 $(eval $(call stage_stamp,floorplan,flow/settings/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl))
 $(eval $(call stage_stamp,place,flow/settings/place.mk flow/layer_rc.tcl flow/pins.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/connect_supplies.tcl))
-$(eval $(call stage_stamp,cts,flow/settings/cts.mk flow/post_cts.tcl))
+$(eval $(call stage_stamp,cts,flow/settings/cts.mk flow/post_cts.tcl flow/reset_arcs.tcl))
 $(eval $(call stage_stamp,route,flow/settings/route.mk flow/global_route.tcl flow/connect_supplies.tcl))
-$(eval $(call stage_stamp,route_repair,flow/settings/route.mk flow/extract.tcl flow/route_repair.tcl flow/route_detail.tcl))
+$(eval $(call stage_stamp,route_repair,flow/settings/route.mk flow/extract.tcl flow/route_repair.tcl flow/route_detail.tcl flow/reset_arcs.tcl))
 
 # synthesis
 synth: $(SYNTH_DB)
@@ -332,6 +332,31 @@ clock-report: $(FINAL_DB)
 			CHECK_SPEF_SLOW=$(abspath $(ROUTED_DIR))/slow.spef CHECK_SPEF_FAST=$(abspath $(ROUTED_DIR))/fast.spef || exit 1; \
 	done
 
+# Reset assertion through the flops' clear arcs on a final layout (database,
+# parasitics folder, variant, mode SDCs), each mode and corner in a session
+# of its own. Every session runs, then any failure fails.
+CLEAR_ARC_CORNERS ?= slow fast
+CLEAR_ARC_SDCS ?= constraints/func.sdc constraints/shift.sdc
+
+define clear_arc_timing
+	@status=0; \
+	for sdc in $(4); do \
+		for corner in $(CLEAR_ARC_CORNERS); do \
+			log_stem=clear_arc_timing_$$(basename $$sdc .sdc)_$$corner; \
+			$(ORFS_SCRIPT) FLOW_VARIANT=$(3) RUN_SCRIPT=$(CURDIR)/scripts/clear_arc_timing.tcl CORNERS=$$corner \
+				RUN_LOG_NAME_STEM=$$log_stem CHECK_DB=$(abspath $(1)) CHECK_SDC=$(CURDIR)/$$sdc \
+				CHECK_CORNER=$$corner CHECK_SPEF=$(abspath $(2))/$$corner.spef >/dev/null || status=1; \
+			grep -h "^clear_arc_timing:" $(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(3)/$$log_stem.log \
+				|| { echo "clear_arc_timing: FAIL, no report for $$sdc at $$corner"; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: clear-arc-timing
+clear-arc-timing: $(FINAL_DB)
+	$(call clear_arc_timing,$(FINAL_DB),$(ROUTED_DIR),$(FLOW_VARIANT),$(CLEAR_ARC_SDCS))
+
 # Spare cells of a final database against the placement that created them
 SPARES_CHECK = CHECK_REF_DB=$(abspath $(PLACE_DB)) openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
@@ -358,9 +383,9 @@ signoff-eco-command: $(ECO_FINAL_DB) $(ECO_FILLED_GDS)
 # base's checks to run.
 signoff: $(FINAL_DB)
 	@status=0; \
-	for check in signoff-command check-final-floorplan check-final-layout check-spares fill-timing hold-buffers \
-		clock-report scan-shift xcheck eco signoff-eco-command eco-check-final-layout eco-check-final-floorplan \
-		eco-check-spares eco-fill-timing scan-shift-eco; do \
+	for check in signoff-command check-final-floorplan check-final-layout check-spares fill-timing clear-arc-timing \
+		hold-buffers clock-report scan-shift xcheck eco signoff-eco-command eco-check-final-layout \
+		eco-check-final-floorplan eco-check-spares eco-fill-timing eco-clear-arc-timing scan-shift-eco; do \
 		echo "signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

@@ -23,7 +23,7 @@ ECO_SETUP_MARGIN ?= 0.02
 # Each session runs in the ECO variant's own folders
 ECO_SCRIPT = $(ORFS_SCRIPT) FLOW_VARIANT=$(ECO_VARIANT)
 
-$(eval $(call stage_stamp,eco,$(SDC_FILES) eco/eco.mk eco/cutter_wdu.sdc eco/eco.tcl flow/settings/route.mk flow/extract.tcl flow/route_detail.tcl))
+$(eval $(call stage_stamp,eco,$(SDC_FILES) eco/eco.mk eco/cutter_wdu.sdc eco/eco.tcl flow/settings/route.mk flow/extract.tcl flow/route_detail.tcl flow/reset_arcs.tcl))
 
 # Cells added, resized and moved against the base, and the hold cells' area
 ECO_COUNT = ECO_BASE_DB=$(abspath $(ECO_BASE_DB)) ECO_LIST=$(abspath $(ECO_DIR))/eco_cells.txt openroad -no_init -no_splash -exit scripts/eco_count.tcl
@@ -140,3 +140,8 @@ eco-fill-timing: $(ECO_FILLED_GDS)
 		done; \
 	done
 	scripts/fill_timing.sh $(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(ECO_VARIANT)
+
+# Reset assertion through clear arcs, as the base's, in the ECO's modes
+.PHONY: eco-clear-arc-timing
+eco-clear-arc-timing: $(ECO_FINAL_DB)
+	$(call clear_arc_timing,$(ECO_FINAL_DB),$(ECO_DIR)/signoff_rc,$(ECO_VARIANT),$(ECO_MODE_SDCS))

@@ -1,0 +1,202 @@
+# Reset assertion timing through clear arcs
+#
+# OpenSTA leaves a flop's asynchronous clear-to-Q arc out of every path
+# unless it is enabled, so a reset that asserts on a clock edge and reaches
+# an SRAM pin, an output port or the other clock domain through a cleared
+# flop is timed by no other check. This script enables those arcs and
+# reports every path through a clear pin, setup and hold, by endpoint kind.
+# It fails on a negative slack at an SRAM pin, an output port or a flop of
+# the other clock domain, and when no such path is found at all.
+# Run in the flow's environment, one corner a session (CORNERS), with
+# CHECK_DB, CHECK_SDC, CHECK_CORNER and CHECK_SPEF.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_DB)
+
+set corner $::env(CHECK_CORNER)
+set mode [file rootname [file tail $::env(CHECK_SDC)]]
+set db [file tail $::env(CHECK_DB)]
+set spef $::env(CHECK_SPEF)
+if {![file exists $spef] || [file size $spef] == 0} {
+  puts "clear_arc_timing: FAIL, no parasitics at $spef"
+  exit 1
+}
+
+# Read the parasitics before the constraints, as routed timing does
+read_spef -corner $corner $spef
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# Enable the clear arcs
+sta::set_preset_clr_arcs_enabled 1
+if {![sta::preset_clr_arcs_enabled]} {
+  puts "clear_arc_timing: FAIL, the clear arcs could not be enabled"
+  exit 1
+}
+
+set clear_pins [all_registers -async_pins]
+
+# In shift mode test_mode bypasses the synchronizers, so the reset ports
+# reach the clears directly. The ports' 7.0 ns bound covers the reset pins
+# themselves; a path that goes on through a clear is timed to the next edge
+# of the mode's clock, as a tester's reset is applied.
+set period [get_property [get_clocks clk_core] period]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}] -through $clear_pins
+set clear_names [dict create]
+foreach pin $clear_pins {
+  dict set clear_names [get_full_name $pin] 1
+}
+puts "clear_arc_timing: $db $mode $corner, [llength $clear_pins] clear pins"
+
+# Flops whose clear a reset source reaches through buffers, inverters and
+# the test bypass, found on the database by a walk that stops at every
+# sequential cell. A path that ends at one of these flops' data pins ends
+# at a flop that the same reset holds cleared at the capture edge.
+proc cleared_flops {source_net} {
+  set held [dict create]
+  set seen [dict create]
+  set nets [list $source_net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          dict set held [string map {\\ ""} [$inst getName]] 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $held
+}
+
+set block [ord::get_db_block]
+set reset_nets [dict create]
+foreach port {rst_core_n rst_cfg_n} {
+  dict set reset_nets $port [[$block findBTerm $port] getNet]
+}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[[$inst getMaster] isSequential]
+      && ([string match {u_core_reset.stage?1?*} $name] || [string match {u_cfg_reset.stage?1?*} $name])} {
+    dict set reset_nets $name [[$inst findITerm Q] getNet]
+  }
+}
+set reset_sources [dict create]
+dict for {source net} $reset_nets {
+  dict set reset_sources $source [cleared_flops $net]
+  puts "clear_arc_timing: $source clears [dict size [dict get $reset_sources $source]] flops"
+}
+if {[dict size $reset_sources] != 4} {
+  puts "clear_arc_timing: FAIL, found [dict size $reset_sources] reset sources, not the two synchronizers and two ports"
+  exit 1
+}
+
+# Sort an endpoint into SRAM pin, output port, flop of the other clock
+# domain, flop that the same reset holds cleared, or other flop of the
+# reset's own domain. The last two are reported and not judged. A held flop
+# ignores its data pin until the reset ends. A flop without a reset keeps
+# its sources cleared from the second edge of the reset on, which lasts four
+# cycles at least, and a value that it keeps from the first edge is as
+# unknown as after power-up, from which the four-state reset simulation
+# shows every control output known.
+proc endpoint_kind {path_end} {
+  global reset_sources
+  set pin [get_property $path_end endpoint]
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set master [get_property [$pin instance] ref_name]
+  if {[string match RM_IHPSG13_* $master]} {
+    return sram
+  }
+  set launch [get_property $path_end startpoint_clock]
+  set capture [get_property $path_end endpoint_clock]
+  if {$launch ne "" && $capture ne "" && [get_name $launch] ne [get_name $capture]} {
+    return crossing
+  }
+  set source [string map {\\ ""} [get_full_name [get_property $path_end startpoint]]]
+  regsub {/[A-Z_]+$} $source {} source
+  set endpoint_inst [string map {\\ ""} [get_full_name [$pin instance]]]
+  if {[dict exists $reset_sources $source]
+      && [dict exists [dict get $reset_sources $source] $endpoint_inst]} {
+    return held
+  }
+  return register
+}
+
+# Worst path to every endpoint reached through a clear pin. Paths that end
+# at a clear pin are recovery and removal checks, which the sign-off
+# command times, and are left out here.
+set kinds {sram port crossing register held}
+set failed 0
+set total 0
+foreach delay {max min} {
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set path_ends [find_timing_paths -through $clear_pins -path_delay $delay \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30]
+  set worst [dict create]
+  set count [dict create]
+  foreach kind $kinds {
+    dict set count $kind 0
+  }
+  foreach path_end $path_ends {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {[dict exists $clear_names $endpoint]} {
+      continue
+    }
+    set kind [endpoint_kind $path_end]
+    set slack [get_property $path_end slack]
+    dict incr count $kind
+    if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slack $path_end]
+    }
+  }
+
+  # Report each kind's worst path and figure
+  foreach kind $kinds {
+    set paths [dict get $count $kind]
+    incr total $paths
+    if {$paths == 0} {
+      puts [format "clear_arc_timing: %s %s %s %-5s %-8s no endpoint" $db $mode $corner $check $kind]
+      continue
+    }
+    lassign [dict get $worst $kind] slack path_end
+    if {$kind in {held register}} {
+      set verdict "not judged"
+    } elseif {$slack < 0} {
+      set verdict FAIL
+      set failed 1
+    } else {
+      set verdict ok
+    }
+    puts [format "clear_arc_timing: %s %s %s %-5s %-8s %5d endpoints, worst %.3f ns at %s %s" \
+      $db $mode $corner $check $kind $paths $slack \
+      [get_full_name [get_property $path_end endpoint]] $verdict]
+    sta::report_path_end $path_end
+  }
+}
+
+# No path through a clear pin means the arcs were not timed
+if {$total == 0} {
+  puts "clear_arc_timing: FAIL, no path through a clear pin was found"
+  exit 1
+}
+if {$failed} {
+  puts "clear_arc_timing: FAIL, $db $mode $corner"
+  exit 1
+}
+puts "clear_arc_timing: PASS, $db $mode $corner"
