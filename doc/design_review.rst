@@ -32,7 +32,7 @@ The last column names the testbench run (described in `Cutter-WDU verification <
      - ``rst_core_n`` falls while an AXI write to a coefficient word is on the SRAM pins. The asynchronously cleared address moves inside the macro's hold window (up to 0.85 ns), and the word lands at a wrong address although SRAM contents must survive reset. A store request held in clk_cfg flops fails in the same way at a configuration reset.
      - serious
      - Each reset is asserted and released on a clock edge by its synchronizer, and clocks run during reset. Flops on SRAM address and data pins have no reset, and the SRAM enables are cleared synchronously. A store access pending at a core reset answers SLVERR.
-     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_both``; the clear arc timing check (``make clear-arc-timing``, ``make eco-clear-arc-timing``) on both revisions' final layouts, runs/22
    * - 4
      - Record 24 of a window with 30 photoelectrons is written at cycle 2 of iteration 24, before the next stop test shows whether a residual peak remained above threshold. A window with exactly 24 photoelectrons cannot be told from one cut off at 24.
      - serious

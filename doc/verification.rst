@@ -84,7 +84,7 @@ Runs
    * - ``+test=workload``
      - ``trig_in`` every 260 words on all four channels with one photoelectron each, ``hit_ready`` held high. Prints ``FIGURE window_cycles N``, the mean ``clk_core`` cycles between completed windows at the hit stream over at least 16 windows while windows stay queued, and checks it against ``32 * ceil(256 / L)`` (``L`` from ``ID``) and ``8192 / L + 18``. Its activity serves for power.
    * - ``+test=reset_core +seed=1``
-     - Random register contents and traffic, then ``rst_core_n`` low for 4 cycles in mid-traffic with store accesses running, ``trig_in`` edges and a store read in the first cycles after the release. The assertion is swept over 48 ``clk_core`` cycles of a store write and of a store read. A long core reset checks SLVERR for every core resource and OKAY for the others. Six short core resets each carry a ``TIME_LOW`` read, issued one ``clk_cfg`` cycle later each time so that the reads land from the last cycles of the reset to the first words after it. Every read that answers OKAY is followed by a ``TIME_HIGH`` read, and the 48-bit time that the two give must lie within the words counted from the end of the reset. All 256 store words and every channel register are read back.
+     - Random register contents and traffic, then ``rst_core_n`` low for 4 cycles in mid-traffic with store accesses running, ``trig_in`` edges and a store read in the first cycles after the release. The assertion is swept over 48 ``clk_core`` cycles of a store write and of a store read. A long core reset checks SLVERR for every core resource and OKAY for the others. Six short core resets each carry a ``TIME_LOW`` read, issued one ``clk_cfg`` cycle later each time so that the reads land from the last cycles of the reset to the first words after it. Every read that answers OKAY is followed by a ``TIME_HIGH`` read, which must read 0, and ``TIME_LOW`` must be the count of a word between eight edges before its handshake and its response, or 0 where that word comes before the first word. Seven more core resets of 10 cycles, released just after an edge n, each carry a ``TIME_LOW`` read with its handshake at edge n + 1 to n + 7 and a ``TIME_HIGH`` read after it. All 256 store words and every channel register are read back.
    * - ``+test=reset_cfg +seed=2``
      - The same with ``rst_cfg_n`` low for 4 ``clk_cfg`` cycles: transactions dropped, readies low, registers back to their defaults, channels disabled, store contents kept.
    * - ``+test=reset_both +seed=3``
@@ -98,7 +98,7 @@ Runs
    * - ``+test=registers +seed=4``
      - Defaults, every strobe pattern on every read-write register, read-only writes, DECERR, store partial strobes, coefficient writes to an enabled channel and with a window in flight, store reads while the filter runs after core resets released at both ``clk_cfg`` phases, a write and a read on one address, and 24 back-to-back transactions with the response readies held high. Last, with every channel disabled and the core drained, ``test_mode`` is raised. A write to a free store word must answer and leave the word unchanged, and a core reset must then show in ``STATUS`` (bit 0 alone) and make an ``EPOCH`` read answer SLVERR. ``test_mode`` falls while ``rst_core_n`` is still low, so the synchronizer holds the core in reset until it is released as usual, and the store word is read back.
    * - ``+test=baseline``
-     - Enable on a 200-code pedestal with a pulse and ``trig_in`` while settling (no window, nothing lost), a pulse after settling, a pedestal step to 400 re-acquired after the veto time-out, and negative polarity at 3800 with a pulse down to code 800. Then each channel in turn sees its pedestal drop from 1500 to 900 codes with a time-out of 64, 320, 192 and 384 words (``timeout`` 1, 5, 3 and 6). A ``trig_in`` window spans the re-acquire word, and the rise of ``d`` from -600 to 0 there must give the window's only record.
+     - Enable on a 200-code pedestal with a pulse and ``trig_in`` while settling (no window, nothing lost), a pulse after settling, a pedestal step to 400 re-acquired after the veto time-out, and negative polarity at 3800 with a pulse down to code 800. Channel 2 is then enabled on an input of 1000 and 1001 codes with ``mean_shift`` 4, ``holdoff`` 0, ``veto_band`` 10, ``settle`` 2 and ``timeout`` 1, and stepped to 2200 and 2201 codes, and ``CH_BASELINE`` is read back to back through the time-out, the acquire word, the settle words and the first track words. Each read must give the ``b`` and settled state of one word between eight edges before its handshake and its response. Twelve rounds move the step by one word each, so that the reads meet every phase of the acquire word. Then each channel in turn sees its pedestal drop from 1500 to 900 codes with a time-out of 64, 320, 192 and 384 words (``timeout`` 1, 5, 3 and 6). A ``trig_in`` window spans the re-acquire word, and the rise of ``d`` from -600 to 0 there must give the window's only record.
    * - ``+test=sync``
      - ``sync_in`` with two windows queued, one window that sees the sync after its trigger and one that sees it before, nine more syncs to wrap the epoch, ``EPOCH``, ``TIME_LOW`` and ``TIME_HIGH`` reads, and a sync 25 words before a self-trigger, inside the window's pre-trigger words, whose header must carry the sync flag.
    * - ``+test=disable``
@@ -175,9 +175,9 @@ All eleven runs pass on the RTL as it stands in ``tb/run_bench.sh``, with Verila
      - 10
      - 0.08 s
 
-In that run the workload measures 1024.0 cycles per window over 18 windows at ``L = 8`` (every interval exactly 1024), against 1024 from the specification and the limit of 1042, and prints ``FIGURE window_cycles 1024``. In the backpressure run the FIFO level stops at 254 with ``hit_ready`` low. In the core reset sweep 9 of 48 store writes and 12 of 48 store reads answer SLVERR, and no store word changes other than as its responses say. Of the six ``TIME_LOW`` reads across a core reset release, the first two land inside the reset and answer SLVERR, and the other four read the times -4, -2, 0 and 2, so two of them are taken before the first word and need ``TIME_HIGH`` at ``FFFF``. In the pass-end part of the rings run the reference window follows the older header by exactly 1024 cycles down to a lead of 36 words, in both halves. With the release at the ``clk_cfg`` edge the newer window of channel 3 completes with a lead of 37 or 35 words, and with the release one cycle later with 36 or 34, both with and without the third window, and its header follows after 1024 cycles for 37 and 36 and after 1034 cycles for 35 and 34.
+In that run the workload measures 1024.0 cycles per window over 18 windows at ``L = 8`` (every interval exactly 1024), against 1024 from the specification and the limit of 1042, and prints ``FIGURE window_cycles 1024``. In the backpressure run the FIFO level stops at 254 with ``hit_ready`` low. In the core reset sweep 9 of 48 store writes and 12 of 48 store reads answer SLVERR, and no store word changes other than as its responses say. Of the six ``TIME_LOW`` reads across a core reset release, the first two land inside the reset and answer SLVERR, and the other four read 0, 0, 0 and 2, one of them taken before the first word. After the 10-cycle resets, the reads with their handshakes at n + 1 to n + 6 read 0 and the one at n + 7 reads 1, each with ``TIME_HIGH`` 0. In the baseline run's re-acquire part, 170 ``CH_BASELINE`` reads come at most 12 ``clk_core`` cycles apart, 33 of them read ``b`` 2201 unsettled and 44 settled. In the pass-end part of the rings run the reference window follows the older header by exactly 1024 cycles down to a lead of 36 words, in both halves. With the release at the ``clk_cfg`` edge the newer window of channel 3 completes with a lead of 37 or 35 words, and with the release one cycle later with 36 or 34, both with and without the third window, and its header follows after 1024 cycles for 37 and 36 and after 1034 cycles for 35 and 34.
 
-The checks were seen to fail on bad input. A vector file with one sample changed by 1 fails the reference check, and early versions of the stimulus, which let a ring stall or moved the pedestal while a channel settled, failed the record comparison and the header matching. A copy of the bench that expects channels of one completion word in descending order fails the queue order check in the workload and unfolder runs (``channel 1 window completed at word 2865 follows channel 0 window completed at word 2865``). A copy whose reference flips bit 4 of every odd sample fails the record comparison in the workload run. The mutants listed below as caught by the added parts fail those parts and no other run. The ``TIME_LOW`` reads after a core reset were seen to fail on the ``register_file.sv:272`` mutant, and the pass-end part of the rings run on the ``trigger_control.sv:166`` mutant, both in a copy of the bench built against the sign-off netlist with the mutant chosen by ``+signoff_mutant``, before they were kept. The check that a read answered with SLVERR or DECERR returns 0 was seen to fail on the ``register_file.sv:265`` mutant in the core reset run and in no other run, in the mutant check's own build of the bench. Its DECERR half fails the register run in a copy of the bench that sets bit 0 of the read data of every DECERR answer (``read of 018 answers DECERR with data 00000001``).
+The checks were seen to fail on bad input. The ``CH_BASELINE`` and ``TIME_LOW`` parts fail on release 1.3's RTL (commit ``19e7807``). In round 3 of the re-acquire part a read mixes the acquired ``b`` with the settled bit of the word before (``channel 2 CH_BASELINE reads 00010899 (handshake word 17705, response word 17711), no word from 17697 has it: 000103e9 from 17697 00000899 from 17703``), and after a core reset ``TIME_LOW`` reads the offset start of the time base (``TIME_HIGH reads 0000ffff after a TIME_LOW read of fffffffc, expected 0``), with handshakes at n + 1 to n + 5 reading ``fffffffb`` to ``ffffffff``. A vector file with one sample changed by 1 fails the reference check, and early versions of the stimulus, which let a ring stall or moved the pedestal while a channel settled, failed the record comparison and the header matching. A copy of the bench that expects channels of one completion word in descending order fails the queue order check in the workload and unfolder runs (``channel 1 window completed at word 2865 follows channel 0 window completed at word 2865``). A copy whose reference flips bit 4 of every odd sample fails the record comparison in the workload run. The mutants listed below as caught by the added parts fail those parts and no other run. The ``TIME_LOW`` reads after a core reset were seen to fail on the ``register_file.sv:272`` mutant, and the pass-end part of the rings run on the ``trigger_control.sv:166`` mutant, both in a copy of the bench built against the sign-off netlist with the mutant chosen by ``+signoff_mutant``, before they were kept. The check that a read answered with SLVERR or DECERR returns 0 was seen to fail on the ``register_file.sv:265`` mutant in the core reset run and in no other run, in the mutant check's own build of the bench. Its DECERR half fails the register run in a copy of the bench that sets bit 0 of the read data of every DECERR answer (``read of 018 answers DECERR with data 00000001``).
 
 Mutants
 -------

@@ -113,7 +113,7 @@ if {[dict size $reset_sources] != 4} {
 # cycles at least, and a value that it keeps from the first edge is as
 # unknown as after power-up, from which the four-state reset simulation
 # shows every control output known.
-proc endpoint_kind {path_end} {
+proc endpoint_kind {path_end source} {
   global reset_sources
   set pin [get_property $path_end endpoint]
   if {[get_property $pin is_port]} {
@@ -128,41 +128,58 @@ proc endpoint_kind {path_end} {
   if {$launch ne "" && $capture ne "" && [get_name $launch] ne [get_name $capture]} {
     return crossing
   }
-  set source [string map {\\ ""} [get_full_name [get_property $path_end startpoint]]]
-  regsub {/[A-Z_]+$} $source {} source
   set endpoint_inst [string map {\\ ""} [get_full_name [$pin instance]]]
-  if {[dict exists $reset_sources $source]
-      && [dict exists [dict get $reset_sources $source] $endpoint_inst]} {
+  if {[dict exists [dict get $reset_sources $source] $endpoint_inst]} {
     return held
   }
   return register
 }
 
-# Worst path to every endpoint reached through a clear pin. Paths that end
-# at a clear pin are recovery and removal checks, which the sign-off
-# command times, and are left out here.
+# The timer's object for each reset source
+set source_objects [dict create]
+foreach port {rst_core_n rst_cfg_n} {
+  dict set source_objects $port [get_ports $port]
+}
+foreach cell [get_cells -quiet *_reset.stage*] {
+  set name [string map {\\ ""} [get_full_name $cell]]
+  if {[dict exists $reset_sources $name]} {
+    dict set source_objects $name $cell
+  }
+}
+if {[dict size $source_objects] != 4} {
+  puts "clear_arc_timing: FAIL, the timer finds [dict size $source_objects] of the four reset sources"
+  exit 1
+}
+
+# Worst path from each reset source to every endpoint reached through a
+# clear pin, one source at a time, so that a path judged from one reset is
+# never hidden behind a worse one from the other. Paths that end at a clear
+# pin are recovery and removal checks, which the sign-off command times,
+# and are left out here.
 set kinds {sram port crossing register held}
 set failed 0
 set total 0
 foreach delay {max min} {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
-  set path_ends [find_timing_paths -through $clear_pins -path_delay $delay \
-    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30]
   set worst [dict create]
   set count [dict create]
   foreach kind $kinds {
     dict set count $kind 0
   }
-  foreach path_end $path_ends {
-    set endpoint [get_full_name [get_property $path_end endpoint]]
-    if {[dict exists $clear_names $endpoint]} {
-      continue
-    }
-    set kind [endpoint_kind $path_end]
-    set slack [get_property $path_end slack]
-    dict incr count $kind
-    if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
-      dict set worst $kind [list $slack $path_end]
+  dict for {source object} $source_objects {
+    set path_ends [find_timing_paths -from $object -through $clear_pins -path_delay $delay \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30]
+    foreach path_end $path_ends {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {[dict exists $clear_names $endpoint]} {
+        continue
+      }
+      set kind [endpoint_kind $path_end $source]
+      set slack [get_property $path_end slack]
+      dict incr count $kind
+      if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slack $source [get_property $path_end endpoint]]
+      }
     }
   }
 
@@ -174,7 +191,7 @@ foreach delay {max min} {
       puts [format "clear_arc_timing: %s %s %s %-5s %-8s no endpoint" $db $mode $corner $check $kind]
       continue
     }
-    lassign [dict get $worst $kind] slack path_end
+    lassign [dict get $worst $kind] slack source endpoint
     if {$kind in {held register}} {
       set verdict "not judged"
     } elseif {$slack < 0} {
@@ -183,10 +200,10 @@ foreach delay {max min} {
     } else {
       set verdict ok
     }
-    puts [format "clear_arc_timing: %s %s %s %-5s %-8s %5d endpoints, worst %.3f ns at %s %s" \
-      $db $mode $corner $check $kind $paths $slack \
-      [get_full_name [get_property $path_end endpoint]] $verdict]
-    sta::report_path_end $path_end
+    puts [format "clear_arc_timing: %s %s %s %-5s %-8s %5d endpoints, worst %.3f ns at %s from %s %s" \
+      $db $mode $corner $check $kind $paths $slack [get_full_name $endpoint] $source $verdict]
+    report_checks -from [dict get $source_objects $source] -through $clear_pins -to $endpoint \
+      -path_delay $delay -fields {slew cap fanout} -digits 3
   }
 }
 
