@@ -243,17 +243,27 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 20 of 20
      - 233 s
    * - default
-     - as it stands
+     - release 1.3's RTL
      - 27 of 30
      - 20 of 20
      - 184 s
    * - seed 2
-     - as it stands
+     - release 1.3's RTL
      - 25 of 30
      - 20 of 20
      - 215 s
+   * - default
+     - as it stands
+     - 26 of 30
+     - 19 of 20
+     - 262 s
+   * - seed 2
+     - as it stands
+     - 25 of 30
+     - 20 of 20
+     - 286 s
 
-The last two rows come from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/default`` and from the same command with ``--seed 2 --out build/signoff/seed2``, each with 4 threads on this bench. Their bench checks took 68 s and 67 s alongside the mutant checks. The seed 2 row before them is the same command on the bench before the ``test_mode`` part and the same-word pair on every channel, with a bench check of 66 s. The default row before them comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut4`` on that earlier bench, which took 184 s of wall time. Its bench check (67 s) ran alongside the mutant check (184 s). The wall times of the rows added since the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
+The last two rows come from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/default`` and from the same command with ``--seed 2 --out build/signoff/seed2``, each with 4 threads on this bench and the RTL as it stands. Their bench checks took 103 s and 89 s alongside the mutant checks, with the layout flow running beside them. The two rows before them are the same commands on release 1.3's RTL and bench, whose bench checks took 68 s and 67 s. The repair of the time base moves ``register_file.sv:272`` back among the survivors (below), and both draws change with the netlist. The seed 2 row before them is the same command on the bench before the ``test_mode`` part and the same-word pair on every channel, with a bench check of 66 s. The default row before them comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut4`` on that earlier bench, which took 184 s of wall time. Its bench check (67 s) ran alongside the mutant check (184 s). The wall times of the rows added since the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
 
 These survivors of the default draw are now caught:
 
@@ -268,8 +278,6 @@ These survivors of the default draw are now caught:
      - The time-out part of the baseline run. The timer never reaches 64, so channel 1 never re-acquires.
    * - ``peak_select.sv:29``, bit 1 of segment 29 stuck at 1 where group 7 compares segment 30 with it
      - The first near-tie window of the unfolder run. Segment 29's peak of 900 is taken as 902 against the 901 of segment 30, and the first record comes from sample 234 with amplitude 900 instead of sample 242 with 901.
-   * - ``register_file.sv:272``, ``reg_request && !reg_write && global_space`` stuck at 0, so a ``TIME_LOW`` read never copies the high time bits
-     - The ``TIME_LOW`` part of the core reset run. After a core reset the time base starts 5 words below 0, so that it reads 0 at the first word, and a ``TIME_LOW`` read in those cycles returns ``FFFFFFFC`` or ``FFFFFFFE``. ``TIME_HIGH`` must then read ``FFFF``, and with the mutant it stays at 0 (``TIME_HIGH and TIME_LOW read 0000_fffffffc, the bench counts -22 to 10 words from the reset's end``). The earlier reason for this survivor assumed that the high bits stay 0 until the count passes 2^32 words, which missed these cycles.
    * - ``trigger_control.sv:166``, ``pending[c][older_slot[c]]`` stuck at 1 in the head search over windows that complete in the current cycle, in the copy for channel 3 and its first window slot
      - The pass-end part of the rings run, behind a third window and in the half with the core reset released one ``clk_core`` cycle after a ``clk_cfg`` edge. The newer window of channel 3 completes 36 words before the older header, with the smallest lead with which the reference window of channel 0 still follows by one pass. The mutant finds it as the queue head one cycle late, so the filter misses it at the end of the pass and starts it after 10 idle cycles (``a newer window of channel 3 completed 36 words before the older header, no later than the reference window, but started after an idle filter (interval 1034 cycles)``).
    * - ``register_file.sv:265``, ``store_finish`` stuck at 1 as the condition that loads ``reg_rdata`` from the store, so the read data register follows ``store_rdata`` in every cycle without a request
@@ -300,13 +308,15 @@ Survivors
 
 Each survivor of the default draw below was checked on the RTL as it stands and simulated with the mutant switched on. For the simulations, a copy of the bench was built against the netlist that the sign-off check writes for its mutants (``mutated.v``, one mutant chosen with ``+signoff_mutant=N``), with one addition that is not part of the bench: in every ``clk_core`` cycle it folds every output port, valid or not, into a 64-bit hash and prints the hash every 2048 cycles and at the end. Two simulations agree at the ports when every printed hash is the same.
 
-- ``hit_fifo.sv:81``, the read landing flag ``read_landed`` without reset. Its only input is ``read_access``, which the core reset clears at once, so the first ``clk_core`` edge inside a core reset clears the flag too. This holds in ``test_mode`` as well, where the reset comes straight from the port, because a core reset lasts at least 4 cycles. In the one cycle before that edge the flag can still be 1. It then writes ``read_data`` into prefetch place 0, because the reset holds the tail at 0, while the count, the tail and the read pointer that it also feeds are held by the reset. After the reset the first record that lands is written into place 0 at the same edge that raises the prefetch count from 0, so the stale word is never presented to the hit stream. From the first edge inside the reset on, the mutant differs from the RTL only in that one unread word. Simulated: all eleven runs started from all ones, as the mutant check starts them, and the workload and both core reset runs started from random states with two seeds (``+verilator+rand+reset+2``, seeds 2 and 3), agree at the ports with and without the mutant.
+- ``hit_fifo.sv:89``, the read landing flag ``read_landed`` without reset. Its only input is ``read_access``, which the core reset clears at once, so the first ``clk_core`` edge inside a core reset clears the flag too. This holds in ``test_mode`` as well, where the reset comes straight from the port, because a core reset lasts at least 4 cycles. In the one cycle before that edge the flag can still be 1. It then writes ``read_data`` into prefetch place 0, because the reset holds the tail at 0, while the count, the tail and the read pointer that it also feeds are held by the reset. After the reset the first record that lands is written into place 0 at the same edge that raises the prefetch count from 0, so the stale word is never presented to the hit stream. From the first edge inside the reset on, the mutant differs from the RTL only in that one unread word. Simulated: all eleven runs started from all ones, as the mutant check starts them, and the workload and both core reset runs started from random states with two seeds (``+verilator+rand+reset+2``, seeds 2 and 3), agree at the ports with and without the mutant.
 - ``deconv_filter.sv:446``, bit 2 of ``hold_count`` inverted where it enters the decrement, which becomes ``(hold_count ^ 4) - 1``. The count is cleared by the reset, is loaded with 8 only (``L`` for a full block, and 256 - 31 * 8 = 8 for the last one), and is read only as ``hold_count != 0`` in ``hold_advance``. From 8 the mutated count runs 8, 11, 14, 9, 12, 7, 2, 5, 0. It is non-zero for exactly the same 8 advances as the RTL's 8, 7 and so on down to 0, and it then stays at 0 because no advance happens at 0. A load in mid-count restarts both at 8. The zero test therefore gives the same sequence for every input, and no port can differ. Simulated: all eleven runs agree at the ports with and without the mutant, and so does the core reset run from a random start (seed 2).
 - ``deconv_filter.sv:317``, bit 4 of ``fetched_high`` inverted at the flop output. The flop holds its value through a multiplexer that reads this same output, so the stored bit flips at every lane clock edge without a fetch, and the reader sees it inverted once more. The odd sample is therefore right in the cycle after the first hold edge and wrong one cycle later. Within a window pass a ring word arrives in every other cycle, across block and window boundaries alike, because a block has an even length of 32 cycles, and every odd sample that enters a sum is read exactly one hold edge after its load. The register is read later only before the first word of a window that starts from an idle filter, where the block load at block cycle 5 overwrites the samples, and after the last word of a pass, where no sum that reaches the hold chain takes them. Simulated: all eleven runs agree at the ports with and without the mutant, and so does the core reset run from a random start (seed 2). A local copy of the RTL that replaces every odd sample read away from its first hold edge by a random 13-bit value (7 to 124 such reads per run) passes all eleven runs, so none of those reads reaches a record.
 
-The default draw's mutant check on this bench leaves the same three survivors. They were not simulated again with the parts added since.
+- ``register_file.sv:272``, ``reg_request && !reg_write && global_space`` stuck at 0, so a ``TIME_LOW`` read never copies the high time bits into ``TIME_HIGH``, and in the control draw ``register_file.sv:278``, the same copy made in every cycle without a ``TIME_LOW`` read instead of in those with one. ``TIME_HIGH`` reads 0 in every run with and without either mutant. Bits 47 to 32 of the time base stay 0 until it passes 2^32 words (30 s at 7.0 ns), which no simulation of the bench reaches, and the time base gives the registers 0 until it reaches 0 at the first word after a core reset, so the offset count that used to show ``FFFF`` there is no longer seen. A test would need the time base preset above 2^32, which no port or register can do. These two were not simulated with the mutant switched on.
 
-The second draw leaves five survivors on this bench. Each was simulated in the same way, with the copy of the bench and the port hash built against the second draw's netlist. Every run of the bench was compared from all ones, and the workload, the three reset runs and the register run also from random starts with seeds 2 and 3. The hash was seen to differ on each of the three mutants above in the run that catches it. Five more runs, which are not part of the bench, were added to that copy to reach the conditions that the reasons depend on:
+The default draw's mutant check on this bench leaves these four survivors, and the control draw the one at line 278. The first three were not simulated again with the parts added since.
+
+On release 1.3's RTL the second draw left five survivors on that bench. Each was simulated in the same way, with the copy of the bench and the port hash built against the second draw's netlist. Every run of the bench was compared from all ones, and the workload, the three reset runs and the register run also from random starts with seeds 2 and 3. The hash was seen to differ on each of the three mutants above in the run that catches it. Five more runs, which are not part of the bench, were added to that copy to reach the conditions that the reasons depend on:
 
 .. list-table::
    :header-rows: 1
@@ -330,12 +340,14 @@ The second draw leaves five survivors on this bench. Each was simulated in the s
 - ``sram_2p_256x32.sv:23``, read port B of the channel 2 ring enabled in every cycle, also in ``test_mode``. The filter takes a ring word three cycles after it asked that ring for it, and only in a cycle that its fetch pipeline marks as due and inside the window. The RTL makes that read too, at the same address. The extra reads change the macro output only in cycles whose word nothing takes, and in the kit's model a read never changes the array. In ``test_mode`` the mutant reads ring 2 while the RTL holds it disabled, but the filter then writes its results into the work buffers, which ``test_mode`` holds disabled as well. Simulated: every run, ``probe2`` and ``probe5`` agree at the ports.
 - ``unfolder.sv:267``, bit 1 of the last word that an iteration reads (``read_final_word``) stuck at 1 in every cycle after it was loaded. When the template span ends on an even segment, the iteration reads one segment more. That segment lies past the span (template offsets of 32 and more), so its correction is 0, its words are written back as they were read, and its maximum is loaded again with the value it holds, in step 1 of the next iteration, after peak selection has read the maxima. Records and their order therefore do not change. The two extra write-backs keep port B of the work buffer busy in 12 of the 18 steps of an iteration instead of 10, and a filter write that meets them waits up to two cycles longer. With ``hit_ready`` high the unfolder has finished a window long before the filter ends the next one, so the delay never reaches a port: every run, ``probe2`` and ``probe5`` agree at the ports. It reaches the ports when the hit FIFO holds the unfolder back until it iterates while the filter writes the last words of the next window. In ``probe6`` 2 of the 256 steps differ. In one the next header and its 24 records leave one cycle later, and in the other a ``STATUS`` read sees the filter busy bit one cycle longer (``000c000e`` against ``000c000c``). The specification does not fix either to the cycle, so no check written from it can see this mutant. It stays open. In ``probe5`` every window stops at its first stop test, so iterations in ``test_mode``, where the work buffers return a stale word, were not reached.
 
-With 25 of 30 the second draw is still below the bar of 26.
+On the RTL as it stands the second draw leaves ``clock_gate.sv:10``, ``sram_2p_256x32.sv:23``, ``coef_store.sv:79`` and ``unfolder.sv:267`` as above, and in place of ``adc_input.sv:30`` a new one, ``deconv_filter.sv:354``: bit 3 of the samples that the filter stages for its next block (0 ahead of a new window) stuck at 1. It was neither analysed nor simulated, so whether a port can show it is not known. With 25 of 30 the second draw is still below the bar of 26.
 
 Not checked
 -----------
 
-The bench does not exercise scan shift, ``test_mode`` beyond a core reset and a store write, the 48-bit time base beyond 32 bits (``TIME_HIGH`` is seen at 0 and, in the cycles before the first word after a core reset, at ``FFFF``), the wrap of the 22-bit header time, or unaligned AXI addresses. The exact word on which an enable, a disable or a reset release acts is checked only within the ranges above.
+The bench does not exercise scan shift, ``test_mode`` beyond a core reset and a store write, the 48-bit time base beyond 32 bits (``TIME_HIGH`` is only seen at 0), the copy of the high time bits into ``TIME_HIGH``, the wrap of the 22-bit header time, or unaligned AXI addresses. The exact word on which an enable, a disable or a reset release acts is checked only within the ranges above.
+
+The re-acquire part of the baseline run saw release 1.3's mixed ``CH_BASELINE`` read in one of its twelve rounds, because the mixed value lasts one ``clk_core`` cycle and reads come every 12 cycles. Its other symptom, the first track word's ``b`` with bit 16 still clear, reads the same as a settle word and cannot be told apart by a per-word check. In the ``TIME_LOW`` part, a read that answers SLVERR is skipped without checking that its handshake came before the reset ended, and the hit stream is idle across the seven 10-cycle resets.
 
 Segment maxima that differ in their lowest bits are placed on purpose only in the last argmax group, with segment 29 against segments 30 and 31. A fault in the low bits of the other groups' comparators, or of the second stage that compares the eight group winners, is caught only if some window happens to hold maxima that close.
 
