@@ -57,7 +57,7 @@ $(eval $(call stage_stamp,floorplan,flow/settings/floorplan.mk flow/outline.tcl 
 $(eval $(call stage_stamp,place,flow/settings/place.mk flow/layer_rc.tcl flow/pins.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/connect_supplies.tcl))
 $(eval $(call stage_stamp,cts,flow/settings/cts.mk flow/post_cts.tcl flow/reset_arcs.tcl))
 $(eval $(call stage_stamp,route,flow/settings/route.mk flow/global_route.tcl flow/connect_supplies.tcl))
-$(eval $(call stage_stamp,route_repair,flow/settings/route.mk flow/extract.tcl flow/route_repair.tcl flow/route_detail.tcl flow/reset_arcs.tcl))
+$(eval $(call stage_stamp,route_repair,flow/settings/route.mk flow/extract.tcl flow/route_repair.tcl flow/route_detail.tcl))
 
 # synthesis
 synth: $(SYNTH_DB)

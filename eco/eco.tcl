@@ -18,7 +18,6 @@ est::set_parasitics_src placement
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] .. flow reset_arcs.tcl]
 
 proc eco_report {stage} {
   foreach corner {slow fast} {

@@ -18,7 +18,6 @@ read_spef -corner fast [file join $::env(EXTRACT_DIR) fast.spef]
 set ::clock_tree_built 1
 read_sdc $::env(CUTTER_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] reset_arcs.tcl]
 
 proc cutter_repair_report {stage} {
   foreach corner {slow fast} {
