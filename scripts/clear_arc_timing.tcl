@@ -37,18 +37,19 @@ if {![sta::preset_clr_arcs_enabled]} {
 }
 
 set clear_pins [all_registers -async_pins]
-
-# In shift mode test_mode bypasses the synchronizers, so the reset ports
-# reach the clears directly. The ports' 7.0 ns bound covers the reset pins
-# themselves; a path that goes on through a clear is timed to the next edge
-# of the mode's clock, as a tester's reset is applied.
-set period [get_property [get_clocks clk_core] period]
-set_max_delay $period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}] -through $clear_pins
 set clear_names [dict create]
 foreach pin $clear_pins {
   dict set clear_names [get_full_name $pin] 1
 }
 puts "clear_arc_timing: $db $mode $corner, [llength $clear_pins] clear pins"
+
+# In shift mode test_mode bypasses the synchronizers, so the reset ports
+# reach the clears directly. The ports' 7.0 ns bound covers the reset pins
+# themselves; a path that goes on through a clear is timed to the next edge
+# of the mode's clock, as a tester's reset is applied. Only paths through a
+# clear are reported here, so the bound is set on every path from the ports.
+set period [get_property [get_clocks clk_core] period]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 
 # Flops whose clear a reset source reaches through buffers, inverters and
 # the test bypass, found on the database by a walk that stops at every
@@ -107,16 +108,21 @@ if {[dict size $reset_sources] != 4} {
 
 # Sort an endpoint into SRAM pin, output port, flop of the other clock
 # domain, flop that the same reset holds cleared, or other flop of the
-# reset's own domain. The last two are reported and not judged. A held flop
-# ignores its data pin until the reset ends. A flop without a reset keeps
-# its sources cleared from the second edge of the reset on, which lasts four
-# cycles at least, and a value that it keeps from the first edge is as
-# unknown as after power-up, from which the four-state reset simulation
-# shows every control output known.
+# reset's own domain, and in func mode the scan outputs. The last three are
+# reported and not judged. A held flop ignores its data pin until the reset
+# ends. A flop without a reset takes cleared sources from the second edge of
+# the reset on, which lasts four cycles at least, and a value that it keeps
+# from the first edge is as unknown as after power-up, from which the
+# four-state reset simulation shows every control output known. The scan
+# outputs carry chain data in shift mode only, where they are judged.
 proc endpoint_kind {path_end source} {
   global reset_sources
+  global mode
   set pin [get_property $path_end endpoint]
   if {[get_property $pin is_port]} {
+    if {$mode eq "func" && [string match scan_out* [get_full_name $pin]]} {
+      return scan
+    }
     return port
   }
   set master [get_property [$pin instance] ref_name]
@@ -134,6 +140,22 @@ proc endpoint_kind {path_end source} {
   }
   return register
 }
+
+# Search through the clear pins that a reset reaches, not the tied ones
+set reached [dict create]
+dict for {source flops} $reset_sources {
+  dict for {flop unused} $flops {
+    dict set reached $flop 1
+  }
+}
+set search_pins {}
+foreach pin $clear_pins {
+  set inst [string map {\\ ""} [get_full_name [$pin instance]]]
+  if {[dict exists $reached $inst]} {
+    lappend search_pins $pin
+  }
+}
+puts "clear_arc_timing: [llength $search_pins] clear pins reached by a reset"
 
 # The timer's object for each reset source
 set source_objects [dict create]
@@ -156,7 +178,7 @@ if {[dict size $source_objects] != 4} {
 # never hidden behind a worse one from the other. Paths that end at a clear
 # pin are recovery and removal checks, which the sign-off command times,
 # and are left out here.
-set kinds {sram port crossing register held}
+set kinds {sram port crossing register held scan}
 set failed 0
 set total 0
 foreach delay {max min} {
@@ -167,7 +189,7 @@ foreach delay {max min} {
     dict set count $kind 0
   }
   dict for {source object} $source_objects {
-    set path_ends [find_timing_paths -from $object -through $clear_pins -path_delay $delay \
+    set path_ends [find_timing_paths -from $object -through $search_pins -path_delay $delay \
       -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30]
     foreach path_end $path_ends {
       set endpoint [get_full_name [get_property $path_end endpoint]]
@@ -192,7 +214,7 @@ foreach delay {max min} {
       continue
     }
     lassign [dict get $worst $kind] slack source endpoint
-    if {$kind in {held register}} {
+    if {$kind in {held register scan}} {
       set verdict "not judged"
     } elseif {$slack < 0} {
       set verdict FAIL
@@ -202,7 +224,7 @@ foreach delay {max min} {
     }
     puts [format "clear_arc_timing: %s %s %s %-5s %-8s %5d endpoints, worst %.3f ns at %s from %s %s" \
       $db $mode $corner $check $kind $paths $slack [get_full_name $endpoint] $source $verdict]
-    report_checks -from [dict get $source_objects $source] -through $clear_pins -to $endpoint \
+    report_checks -from [dict get $source_objects $source] -through $search_pins -to $endpoint \
       -path_delay $delay -fields {slew cap fanout} -digits 3
   }
 }
