@@ -55,7 +55,7 @@ FORCE:
 $(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/settings/synth.mk flow/synth_keep.tcl))
 $(eval $(call stage_stamp,floorplan,flow/settings/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl))
 $(eval $(call stage_stamp,place,flow/settings/place.mk flow/layer_rc.tcl flow/pins.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/connect_supplies.tcl))
-$(eval $(call stage_stamp,cts,flow/settings/cts.mk flow/post_cts.tcl flow/reset_arcs.tcl))
+$(eval $(call stage_stamp,cts,flow/settings/cts.mk flow/post_cts.tcl flow/reset_arcs.tcl flow/reset_repair.tcl))
 $(eval $(call stage_stamp,route,flow/settings/route.mk flow/global_route.tcl flow/connect_supplies.tcl))
 $(eval $(call stage_stamp,route_repair,flow/settings/route.mk flow/extract.tcl flow/route_repair.tcl flow/route_detail.tcl))
 
@@ -93,6 +93,7 @@ cts: $(CTS_DB)
 
 $(CTS_DB): $(DETAIL_PLACE_DB) $(STAMPS)/cts.stamp
 	$(ORFS) do-cts
+	$(ORFS_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/reset_repair.tcl RUN_LOG_NAME_STEM=4_2_reset_repair
 
 # global route with repair
 GRT_DB = $(STAGE_DIR)/5_1_grt.odb

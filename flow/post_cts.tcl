@@ -486,9 +486,6 @@ read_sdc $::env(CUTTER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Let the repair see reset assertion through the clear arcs
-source [file join [file dirname [info script]] reset_arcs.tcl]
-
 # Repair setup and hold on the placed tree
 repair_timing_helper
 
