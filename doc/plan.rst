@@ -329,7 +329,7 @@ Resets
 
 Each reset port passes through a two-flop synchronizer in its own domain that both asserts and releases the internal reset on a clock edge. An assertion between edges would move SRAM address and enable pins inside the macro's hold window (up to 0.85 ns after the edge) and corrupt a stored word, which must survive the reset. For the same reason the flops that drive SRAM address and data pins have no reset, and the flops that drive SRAM enables are cleared synchronously by the synchronized reset, so that the reset reaches every SRAM pin through an ordinary timed path. Clocks must run during reset.
 
-The other flops are cleared asynchronously. A reset that asserts on an edge then reaches ``hit_valid``, the AXI valids and readies, and the clk_cfg register values that clk_core flops read, through the flops' clear-to-Q arcs. OpenSTA leaves these arcs out of every path unless they are enabled, so ``scripts/clear_arc_timing.tcl`` enables them and times every path through a clear pin, setup and hold, at both corners in both modes on each revision's final layout, and fails on a negative slack (``make clear-arc-timing`` and ``make eco-clear-arc-timing``).
+The other flops are cleared asynchronously. A reset that asserts on an edge then reaches ``hit_valid``, the AXI valids and readies, and the clk_cfg register values that clk_core flops read, through the flops' clear-to-Q arcs. OpenSTA leaves these arcs out of every path unless they are enabled, so ``scripts/clear_arc_timing.tcl`` enables them and times every path through a clear pin, setup and hold, at both corners in both modes on each revision's final layout, and fails on a negative slack at an SRAM pin, an output port or a flop of the other domain (``make clear-arc-timing`` and ``make eco-clear-arc-timing``). Paths into flops of the reset's own domain are reported and not judged, since those flops are either held by the same reset or hold no value that the reset defines. The flow repairs the judged paths once after the clock tree, in a session of its own (``flow/reset_repair.tcl``), because the exceptions that leave out the rest name every clear pin and slow every later session that reads them.
 
 The minimum reset lengths and what each reset clears are given in `Cutter-WDU interface <interface.rst>`__ under *Clocks and resets*. While a domain is in reset no port behind it accepts a transfer, and an AXI access to a core resource during a core reset answers SLVERR.
 

@@ -25,9 +25,14 @@ On release 1.3's netlist at the placed tree (placement parasitics), the check fo
 
 ``hit_valid`` missed by 0.24 ns and ``hit_data`` by 0.40 ns against their 3.15 ns budget, and the register file's read data by 1.33 ns from the core counters. Every hold slack was above 1.1 ns. The crossing misses from the configuration reset were the channel register banks, cleared through their flops' clears, feeding capture's band, error and mean registers. The banks now take the configuration reset at a clock edge (their gate is open during reset), so those values reach the core through the ordinary clk_cfg to clk_core paths.
 
-The other flops keep their asynchronous clears, since no port may accept a transfer while the logic behind it is in reset, and ``hit_valid`` and the AXI readies therefore fall right after the edge on which their reset asserts. ``flow/reset_arcs.tcl`` turns the arcs on in the post-tree repair, the routed repair and the ECO, with the same endpoints left out as in the check and the reset ports and ``test_mode`` left out too, since they never change while the clocks run. In this run the post-tree repair, which sees these paths with every other path, resized 128 cells and added 19 buffers and took the worst setup slack that it saw from -2.188 ns, at the register file's read data, to -0.024 ns:
+The other flops keep their asynchronous clears, since no port may accept a transfer while the logic behind it is in reset, and ``hit_valid`` and the AXI readies therefore fall right after the edge on which their reset asserts. The reset trees themselves had never been timed as data paths. ``flow/reset_repair.tcl`` now runs after the tree in a session of its own: it turns the arcs on with ``flow/reset_arcs.tcl``, which leaves out the same-domain endpoints as the check does and the reset ports and ``test_mode`` as well, since they never change while the clocks run, and repairs setup. In this run it resized 83 cells and added 14 buffers, and took the worst setup slack from -1.163 ns, at the register file's read data, to +0.201 ns:
 
 .. code-block:: none
 
-      0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -2.188 |     -193.3 |      -68.6 |    515 | u_register_file.reg_rdata\[4\]$_DFFE_PP_/D
-     140* |       0 |     105 |       11 |      0 |    26 |    +0.0% |   -0.029 |      -42.7 |       -0.2 |    515 | u_trigger_control.lost_count\[31\]$_DFFE_PN0P_/D
+   reset_arcs: 7238 clk_core flops left out of its reset's clear paths
+   reset_arcs: 597 clk_cfg flops left out of its reset's clear paths
+   [INFO RSZ-0094] Found 170 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.163 |      -79.2 |      -15.4 |    170 | u_register_file.reg_rdata\[4\]$_DFFE_PP_/D
+       final |       0 |      83 |       14 |      0 |    33 |    +0.0% |    0.201 |      -42.5 |        0.0 |      0 | u_deconv_filter.g_lane\[2\].u_lane.sum\[33\]$_DFF_P_/D
+
+The first attempt set the arcs and exceptions inside the post-tree hook. Its repair worked (-2.188 ns to -0.024 ns), but the stage's SDC then carried the exceptions, 2.5 MB of clear pin and flop lists against 78 kB, into global routing and every later session, and the routed repair's timer sat for over 40 minutes in ``ExceptionThru::to_string`` before its first report (every stack sample there, sorting the 7,900 clear pins by name). Unsetting the exceptions in the same session had not ended after 36 minutes. Both runs were stopped. The repair's own session writes the database alone, so the SDC of every stage stays the design's own (117 kB at the tree).
