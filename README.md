@@ -4,6 +4,8 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 ![Release 1.3, base revision: the eight SRAMs by name, the cells by kind, the 60 spare cell groups ringed, signal wires, and the notch at the northeast (runs/21)](runs/21-release-base.png)
 
+**After release 1.3** three faults were found and mended in the RTL: `CH_BASELINE` gave the `b` of one word with the settled bit of the word before, a `TIME_LOW` read in the first cycles after a core reset returned the time base's offset start (`TIME_HIGH` at `FFFF`), and a reset's assertion through the flops' clear arcs was timed by no check (runs/22). The testbench has a part for each read fault, which fails on release 1.3's RTL. The SRAM enable flops and the channel register banks now clear synchronously, and `make clear-arc-timing` and `make eco-clear-arc-timing` time every path through a clear pin on each revision's final layout. Both revisions are being laid out again from synthesis with the repaired RTL. Until that run has signed off, the figures below are release 1.3's, whose RTL has the three faults.
+
 **Release 1.3** is commit `19e7807`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS on the new outline, repaired it on the routed layout, filled it, built the hold and transition ECO on top with a second round on its own routed layout, filled that too, and ran the sign-off command on both revisions and every project check, in 3 h 31 min with the full deck running beside it (runs/21, release run). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. Release 1.3 moves the outline to the specification's 53% utilization: 2,180 x 1,832 um (3,993,760 um2 bounding box, within the goal of 3,994,000 um2) in place of release 1.2's 2,180 x 1,930 um, chosen from release 1.2's density and congestion maps (*Cutter-WDU plan*, Floorplan). The base now holds 60 groups of spare cells for a metal-only fix, fixed in place with their inputs tied, which the ECO revision leaves as they are. The figures below come from that run, whose record `runs/signoff.csv` holds, and from the full deck on its two filled layouts. The commits after `19e7807` change only the documents, the run records (`runs/signoff.csv` among them, from that run) and the reasons in `signoff/pending`, whose window figures were re-derived on the new outline.
 
 The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items (runs/21 for release 1.3's layouts).
