@@ -81,10 +81,11 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit 
 |---|---|
 | `make ci` | The test command: model self-checks, the four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis through legal placement with the floorplan and constraint checks, and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make route`, `make final` | The flow by stage, each restarting from the stage whose inputs changed |
-| `make signoff` | The whole flow to GDS with the repair on the routed layout and the density fill, `signoff run signoff/cutter_wdu.toml`, and the project's own checks (floorplan, notch and utilization band on the final layout, spare cells, fill placement, global and local density over the block's area, TopMetal2 spacing, timing with the fill as grounded wires, hold-buffer area, clock tree, scan shift, four-state reset); then the ECO revision, its count of changed cells, `signoff run signoff/cutter_wdu_eco.toml`, its fill, layout, floorplan and spare cell checks, its timing with fill and its scan shift. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | The whole flow to GDS with the repair on the routed layout and the density fill, `signoff run signoff/cutter_wdu.toml`, and the project's own checks (floorplan, notch and utilization band on the final layout, spare cells, fill placement, global and local density over the block's area, TopMetal2 spacing, timing with the fill as grounded wires, reset assertion through clear arcs, hold-buffer area, clock tree, scan shift, four-state reset); then the ECO revision, its count of changed cells, `signoff run signoff/cutter_wdu_eco.toml`, its fill, layout, floorplan and spare cell checks, its timing with fill, its clear arc timing and its scan shift. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco` | The hold and transition ECO on the routed base (`eco/`), to GDS, with its routed timing and change count |
 | `make fill`, `make fill-timing` | The base revision's filled GDS (`6_filled.gds`), and its timing at both corners in both modes with the metal fill extracted as grounded wires beside the timing without fill; `make eco-fill` and `make eco-fill-timing` do the same for the ECO revision |
 | `signoff run signoff/cutter_wdu_drc_full.toml --only drc` | The kit deck with its extra rule sets and its density rules on the filled base GDS, for hours in the background: the record of the density items that the chip completes; `-D results=build/flow/results/ihp-sg13g2/cutter_wdu/eco` checks the ECO revision |
+| `make clear-arc-timing`, `make eco-clear-arc-timing` | Every path through a flop's clear pin on a revision's final layout, setup and hold, at both corners in both modes, with the clear arcs that the timer leaves out by default turned on; fails on a negative slack at an SRAM pin, an output port or a flop of the other clock domain (`tests/flow/bad_clear_arcs.sh FINAL_DB` shows it failing) |
 | `make views` | The base revision's hand-off views in `build/views/base`: GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF at each corner and the SDC of both modes; `make views VIEW_REVISION=eco` gives the ECO revision's in `build/views/eco` |
 | `make layout-png` | A picture of the base revision's final layout in `build/layout/cutter_wdu_base.png`, with the SRAMs by instance name, the cells coloured by kind, the signal wires and the notch hatched; `LAYOUT_REVISION=eco` draws the ECO revision |
 | `scripts/power/gate_activity.sh OUT`, then `openroad -no_init -exit scripts/power/clock_power.tcl` | The clock power estimate for tree trials: the workload's clock gate activity from the RTL, then a stage database's clock network and register power at typical with that activity (environment in the script's header); `scripts/power/tree_table.tcl` and `breakdown.py` break a sign-off run's clock power down by cell and level (runs/20) |
