@@ -115,6 +115,8 @@ if {[dict size $reset_sources] != 4} {
 # from the first edge is as unknown as after power-up, from which the
 # four-state reset simulation shows every control output known. The scan
 # outputs carry chain data in shift mode only, where they are judged.
+# Antenna diodes, which the reset ports' bound makes endpoints in shift
+# mode, are left out.
 proc endpoint_kind {path_end source} {
   global reset_sources
   global mode
@@ -129,14 +131,23 @@ proc endpoint_kind {path_end source} {
   if {[string match RM_IHPSG13_* $master]} {
     return sram
   }
-  set launch [get_property $path_end startpoint_clock]
-  set capture [get_property $path_end endpoint_clock]
-  if {$launch ne "" && $capture ne "" && [get_name $launch] ne [get_name $capture]} {
-    return crossing
+  if {[string match sg13g2_antenna* $master]} {
+    return diode
   }
   set endpoint_inst [string map {\\ ""} [get_full_name [$pin instance]]]
   if {[dict exists [dict get $reset_sources $source] $endpoint_inst]} {
     return held
+  }
+
+  # A path under the reset ports' bound in shift mode can end without a
+  # capture clock. Such an endpoint is judged.
+  set launch [get_property $path_end startpoint_clock]
+  set capture [get_property $path_end endpoint_clock]
+  if {$launch in {"" NULL} || $capture in {"" NULL}} {
+    return crossing
+  }
+  if {[get_name $launch] ne [get_name $capture]} {
+    return crossing
   }
   return register
 }
@@ -197,6 +208,9 @@ foreach delay {max min} {
         continue
       }
       set kind [endpoint_kind $path_end $source]
+      if {$kind eq "diode"} {
+        continue
+      }
       set slack [get_property $path_end slack]
       dict incr count $kind
       if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
