@@ -74,6 +74,21 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "fill_nets: $port_nets more nets that reach an output port"
 
+# Keep the nets into SRAM inputs clear as well. Those pins carry their own
+# transition limits (0.476 to 0.6 ns), far below the design's, and in run 22
+# grounded fill took the hit FIFO's A_DIN[23] to 0.616 ns against 0.595 ns.
+set sram_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getNet] getName]
+    if {![dict exists $nets $name]} { incr sram_nets }
+    dict set nets $name 1
+  }
+}
+puts "fill_nets: $sram_nets more nets into SRAM inputs"
+
 set handle [open $::env(FILL_NETS) w]
 foreach net [lsort [dict keys $nets]] {
   puts $handle $net
