@@ -46,17 +46,20 @@ foreach line [split $report "\n"] {
   if {![string match "*(VIOLATED)*" $line]} continue
   set name [lindex $line 0]
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
-    puts "fill_nets: FAIL no pin or port $name"
-    exit 1
+  if {$pin ne ""} {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      dict set nets [get_full_name $net] 1
+    }
+  } else {
+    # take a port's net from the database, since the timer gives none
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      puts "fill_nets: FAIL no pin or port $name"
+      exit 1
+    }
+    dict set nets [[$bterm getNet] getName] 1
   }
   incr pins
-  foreach net [get_nets -quiet -of_objects $pin] {
-    dict set nets [get_full_name $net] 1
-  }
 }
 
 puts [format "fill_nets: %d pins over %.3f ns (limit %.3f ns less %.0f%%) on %d nets" \
