@@ -36,3 +36,35 @@ The other flops keep their asynchronous clears, since no port may accept a trans
        final |       0 |      83 |       14 |      0 |    33 |    +0.0% |    0.201 |      -42.5 |        0.0 |      0 | u_deconv_filter.g_lane\[2\].u_lane.sum\[33\]$_DFF_P_/D
 
 The first attempt set the arcs and exceptions inside the post-tree hook. Its repair worked (-2.188 ns to -0.024 ns), but the stage's SDC then carried the exceptions, 2.5 MB of clear pin and flop lists against 78 kB, into global routing and every later session, and the routed repair's timer sat for over 40 minutes in ``ExceptionThru::to_string`` before its first report (every stack sample there, sorting the 7,900 clear pins by name). Unsetting the exceptions in the same session had not ended after 36 minutes. Both runs were stopped. The repair's own session writes the database alone, so the SDC of every stage stays the design's own (117 kB at the tree).
+
+Layout run
+----------
+
+The repaired RTL was laid out from synthesis by ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` in a fresh clone of commit ``96ff895`` with an empty ``build/``, at twelve threads, since the earlier releases' eight would not have left time for the ECO. Later commits were pulled into the clone while it ran. They change only documents and three scripts that no stage before the fill reads: the clear arc check (antenna diodes left out, and endpoints without a capture clock judged, after its shift mode sessions stopped on the base's final layout with STA-2204) and the fill's net list (below).
+
+.. code-block:: none
+
+   route_repair: after repair, routed parasitics on unchanged nets, slow setup WNS 0.250 ns TNS 0.00 ns, hold WNS 0.081 ns
+   routed_timing: 6_final.odb func slow setup WNS 0.249 ns TNS 0.00 ns, hold WNS 0.084 ns TNS 0.00 ns
+   routed_timing: 6_final.odb func fast setup WNS 2.389 ns TNS 0.00 ns, hold WNS 0.063 ns TNS 0.00 ns
+   SIGNOFF PASS cutter_wdu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   check_floorplan: PASS utilization 53.31% is inside the band of 52.5% up to but not including 53.5%
+   hold_buffers: 1457 hold buffers, 23799 um2 of 1124685 um2 cell area, 2.12% (cap 8.0%)
+   clock_report: clk_core register skew 0.763 ns, limit up to 0.850 ns, PASS
+   clock_report: clk_core mean register insertion 2.359 ns, limit up to 2.327 ns, FAIL
+   clock_report: clk_core SRAM lead on the registers' mean 0.366 ns, limit 0.000 to 0.500 ns, PASS
+   clear_arc_timing: 6_final.odb func slow setup port        74 endpoints, worst 0.622 ns at hit_data[16] from u_core_reset.stage[1]$_DFF_P_ ok
+   clear_arc_timing: 6_final.odb func slow setup crossing   103 endpoints, worst 0.296 ns at u_register_file.reg_rdata[16]$_DFFE_PP_/D from u_core_reset.stage[1]$_DFF_P_ ok
+   clear_arc_timing: 6_final.odb func fast hold  crossing   103 endpoints, worst 0.661 ns at u_register_file.time_high[13]$_DFFE_PN0P_/D from u_core_reset.stage[1]$_DFF_P_ ok
+   Scan: chain 7  length   597  693 bits  pass
+   XCHECK PASS
+
+The sign-off command's lock check reads "not applicable" in the clone, because the clone has no copy of the locked limits beside it. It passes in the working checkout (``signoff run ... --only lock,design,bench,mutants,coverage``, all five checks passing on this RTL).
+
+Three project checks of ``make signoff`` failed on the base revision.
+
+- The grounded-fill timing found the hit FIFO's ``A_DIN[23]`` at 0.616 ns against its Liberty limit of 0.595 ns at the slow corner, in both modes. The fill's net list tightened only the design's 1.2 ns limit, so no SRAM input was ever kept clear. ``flow/fill_nets.tcl`` now keeps clear of every net into an SRAM input (2,302 more nets, most of them tie nets). The base's fill, final layout check and grounded-fill timing were run again: no electrical violation, setup +0.105 ns at the slow corner and hold +0.070 ns at the fast corner with fill, every layer's density still within its limits (Metal2 lowest at 37.81% global and 27.4% in its lowest window). The sign-off command was then run again on the new filled GDS.
+- The clock report's mean insertion, 2.359 ns against release 1.2's 2.327 ns (release 1.3: 2.227 ns). The first buffer after the ``clk_core`` port sits beside its pin and drives the tree's root at 0.156 ns, as in release 1.3, so the extra insertion lies inside the tree that this run's placement gave. A new tree needs a new run from the tree onward, which did not fit here. The miss stands in ``signoff/pending``.
+- On the ECO revision, the fill's net list stopped on a port over the ECO's tightened 0.75 ns limit (STA-0100, a port given to ``get_nets -of_objects``), so the ECO's filled GDS, its sign-off, its final layout check and its grounded-fill timing did not run. The port's net now comes from the database, and those four were started again.
+
+The ECO revision: 183 cells added and 193 resized (0.51% of 73,311), 102 moved (0.14%), hold cells 2.35% of the cell area, utilization 53.41%. Its routed timing gave setup +0.351 ns at the slow corner and hold +0.035 ns at the fast corner with the 0.06 ns uncertainty. The clear arc check passes on it at both corners in both modes (worst judged setup +0.380 ns, hold +0.638 ns), and its scan shift passes.
