@@ -421,6 +421,22 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0
      - 0 (kit deck, main rules); full deck in the record
      - 418 cells added or resized, 96 moved; 53.02% utilization, 70.76 mW, clock network 22.27 mW
+   * - `22, reset repair, base revision <22-reset-repair.rst>`__
+     - synthesis to sign-off with the repaired RTL and the reset path repair: SIGNOFF PASS; clear arc check passing; mean insertion over its limit
+     - +0.249 (extracted)
+     - 0
+     - +0.061 fast, +0.084 slow, extracted
+     - 0
+     - 0 (kit deck, main rules)
+     - 1,124,685 um2, 53.31% utilization, 71.20 mW, clock network 22.42 mW, skew 0.763 ns, mean insertion 2.359 ns, 2.12% hold buffers
+   * - `22, reset repair, ECO revision <22-reset-repair.rst>`__
+     - ECO with its routed round and final; clear arc check passing; fill and sign-off run again after the fill's net list was mended
+     - +0.351 (extracted, flow)
+     - 0
+     - +0.035 fast, flow's extraction (0.06 ns uncertainty)
+     - 0
+     -
+     - 376 cells added or resized, 102 moved; 53.41% utilization
 
 The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20 and 21.
 
