@@ -4,7 +4,7 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 ![Release 1.3, base revision: the eight SRAMs by name, the cells by kind, the 60 spare cell groups ringed, signal wires, and the notch at the northeast (runs/21)](runs/21-release-base.png)
 
-**Release 1.4, in progress.** After release 1.3 three faults were found and mended in the RTL: `CH_BASELINE` gave the `b` of one word with the settled bit of the word before, a `TIME_LOW` read in the first cycles after a core reset returned the time base's offset start (`TIME_HIGH` at `FFFF`), and a reset's assertion through the flops' clear arcs was timed by no check (runs/22). The testbench has a part for each read fault, which fails on release 1.3's RTL. The SRAM enable flops and the channel register banks now clear synchronously, the flow repairs the reset paths after the clock tree, and `make clear-arc-timing` and `make eco-clear-arc-timing` time every path through a clear pin on each revision's final layout. Both revisions are being laid out again from synthesis with the repaired RTL (runs/22, started from commit `96ff895`). On its base revision the sign-off command gave SIGNOFF PASS, and the clear arc check passes at both corners in both modes (worst judged setup slack +0.296 ns, hold +0.661 ns). The base misses one target of release 1.3: its mean clk_core register insertion is 2.359 ns, over release 1.2's 2.327 ns, which the clock report holds (listed in `signoff/pending`). The fill now keeps clear of every net into an SRAM input, after the grounded-fill timing of the first fill found an SRAM data pin 0.020 ns over its Liberty limit. The ECO revision is being built. Until the run has finished, the table below gives release 1.3's figures, whose RTL has the three faults.
+**Release 1.4, in progress.** After release 1.3 three faults were found and mended in the RTL: `CH_BASELINE` gave the `b` of one word with the settled bit of the word before, a `TIME_LOW` read in the first cycles after a core reset returned the time base's offset start (`TIME_HIGH` at `FFFF`), and a reset's assertion through the flops' clear arcs was timed by no check (runs/22). The testbench has a part for each read fault, which fails on release 1.3's RTL. The SRAM enable flops and the channel register banks now clear synchronously, the flow repairs the reset paths after the clock tree, and `make clear-arc-timing` and `make eco-clear-arc-timing` time every path through a clear pin on each revision's final layout. Both revisions are being laid out again from synthesis with the repaired RTL (runs/22, started from commit `96ff895`). On its base revision the sign-off command gave SIGNOFF PASS, and the clear arc check passes at both corners in both modes (worst judged setup slack +0.296 ns, hold +0.661 ns). The base misses one target of release 1.3: its mean clk_core register insertion is 2.359 ns, over release 1.2's 2.327 ns, which the clock report holds (listed in `signoff/pending`). The fill now keeps clear of every net into an SRAM input, after the grounded-fill timing of the first fill found an SRAM data pin 0.020 ns over its Liberty limit. The ECO revision changed 0.51% of the cells and moved 0.14%, and its clear arc check and scan shift pass. Its fill stopped on a port in the fill's net list, which is mended, and its fill and sign-off are being run again. Until the run has finished, the table below gives release 1.3's figures, whose RTL has the three faults.
 
 **Release 1.3** is commit `19e7807`. One `make signoff` in a clean checkout with an empty `build/` rebuilt the block from RTL to GDS on the new outline, repaired it on the routed layout, filled it, built the hold and transition ECO on top with a second round on its own routed layout, filled that too, and ran the sign-off command on both revisions and every project check, in 3 h 31 min with the full deck running beside it (runs/21, release run). The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes. Release 1.3 moves the outline to the specification's 53% utilization: 2,180 x 1,832 um (3,993,760 um2 bounding box, within the goal of 3,994,000 um2) in place of release 1.2's 2,180 x 1,930 um, chosen from release 1.2's density and congestion maps (*Cutter-WDU plan*, Floorplan). The base now holds 60 groups of spare cells for a metal-only fix, fixed in place with their inputs tied, which the ECO revision leaves as they are. The figures below come from that run, whose record `runs/signoff.csv` holds, and from the full deck on its two filled layouts. The commits after `19e7807` change only the documents, the run records (`runs/signoff.csv` among them, from that run) and the reasons in `signoff/pending`, whose window figures were re-derived on the new outline.
 
