@@ -67,4 +67,58 @@ Three project checks of ``make signoff`` failed on the base revision.
 - The clock report's mean insertion, 2.359 ns against release 1.2's 2.327 ns (release 1.3: 2.227 ns). The first buffer after the ``clk_core`` port sits beside its pin and drives the tree's root at 0.156 ns, as in release 1.3, so the extra insertion lies inside the tree that this run's placement gave. A new tree needs a new run from the tree onward, which did not fit here. The miss stands in ``signoff/pending``.
 - On the ECO revision, the fill's net list stopped on a port over the ECO's tightened 0.75 ns limit (STA-0100, a port given to ``get_nets -of_objects``), so the ECO's filled GDS, its sign-off, its final layout check and its grounded-fill timing did not run. The port's net now comes from the database, and those four were started again.
 
-The ECO revision: 183 cells added and 193 resized (0.51% of 73,311), 102 moved (0.14%), hold cells 2.35% of the cell area, utilization 53.41%. Its routed timing gave setup +0.351 ns at the slow corner and hold +0.035 ns at the fast corner with the 0.06 ns uncertainty. The clear arc check passes on it at both corners in both modes (worst judged setup +0.380 ns, hold +0.638 ns), and its scan shift passes.
+The ECO revision: 183 cells added and 193 resized (0.51% of 73,311), 102 moved (0.14%), hold cells 2.35% of the cell area, utilization 53.41%. The clear arc check passes on it at both corners in both modes (worst judged setup +0.380 ns, hold +0.638 ns), and its scan shift passes. With the mended net list its fill, final layout check, grounded-fill timing and sign-off were run again:
+
+.. code-block:: none
+
+   fill_nets: 1180 pins over 0.525 ns (limit 0.750 ns less 30%) on 264 nets
+   fill_nets: 81 more nets that reach an output port
+   fill_nets: 2300 more nets into SRAM inputs
+   check_final_layout: PASS
+   fill_timing: func   slow        0.351 / 0.142             0.067 / 0.069       electrical violations 0 / 0
+   fill_timing: func   fast        2.394 / 2.389             0.035 / 0.054       electrical violations 0 / 0
+   fill_timing: PASS
+   SIGNOFF PASS cutter_wdu_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The base's second fill and sign-off gave:
+
+.. code-block:: none
+
+   fill_nets: 152 pins over 0.840 ns (limit 1.200 ns less 30%) on 45 nets
+   fill_nets: 2302 more nets into SRAM inputs
+   check_final_layout: PASS
+   fill_timing: func   slow        0.249 / 0.105             0.084 / 0.082       electrical violations 0 / 0
+   fill_timing: func   fast        2.389 / 2.370             0.063 / 0.070       electrical violations 0 / 0
+   SIGNOFF PASS cutter_wdu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clear arc check was seen to fail on two broken copies of the base's final database (``tests/flow/bad_clear_arcs.sh``, 3 passed, 0 failed): twelve delay cells ahead of the ``hit_valid`` flop's clear (``setup port 74 endpoints, worst -6.653 ns at hit_valid ... FAIL``), and the coefficient store's SRAM enable flop given an asynchronous clear behind twelve delay cells, as in release 1.3's structure (``setup sram 1 endpoints, worst -4.878 ns at u_coef_store.u_sram.u_macro/A_MEN ... FAIL``).
+
+.. list-table:: Run 22 against release 1.3 (sign-off command and project checks)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, base and ECO
+     - Run 22, base and ECO
+   * - Setup WNS, slow corner
+     - +0.224 and +0.224 ns
+     - +0.249 and +0.351 ns
+   * - Hold WNS, fast corner
+     - +0.023 and +0.034 ns
+     - +0.061 and +0.053 ns
+   * - Cell area, utilization
+     - 1,110,788 um2, 52.91%; 53.02%
+     - 1,124,685 um2, 53.31%; 53.41%
+   * - Power, clock network
+     - 70.75 mW, 22.27 mW
+     - 71.20 mW, 22.42 mW
+   * - Skew, mean insertion, SRAM lead
+     - 0.736, 2.227, 0.278 ns
+     - 0.763, 2.359 (over 2.327), 0.366 ns
+   * - Clear arc check, worst judged setup and hold
+     - not run
+     - +0.296 and +0.661 ns; +0.380 and +0.638 ns
+   * - Timing with grounded fill, setup at slow, hold at fast
+     - +0.146, +0.032 ns; +0.156, +0.039 ns
+     - +0.105, +0.070 ns; +0.142, +0.054 ns
+
+Not done in this run: the full deck with its extra rule sets and density rules on either filled layout, the hand-off views (``make views``), and a new tree for the mean insertion. Run 22 is therefore not a release: the sign-off command passes on both revisions, and the clock report fails on the base's mean insertion.
