@@ -422,7 +422,7 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (kit deck, main rules); full deck in the record
      - 418 cells added or resized, 96 moved; 53.02% utilization, 70.76 mW, clock network 22.27 mW
    * - `22, reset repair, base revision <22-reset-repair.rst>`__
-     - synthesis to sign-off with the repaired RTL and the reset path repair: SIGNOFF PASS; clear arc check passing; mean insertion over its limit
+     - synthesis to sign-off with the repaired RTL and the reset path repair: SIGNOFF PASS; every project check passing but the clock report's mean insertion; fill and sign-off run again after the fill's net list was mended
      - +0.249 (extracted)
      - 0
      - +0.061 fast, +0.084 slow, extracted
@@ -430,14 +430,14 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0 (kit deck, main rules)
      - 1,124,685 um2, 53.31% utilization, 71.20 mW, clock network 22.42 mW, skew 0.763 ns, mean insertion 2.359 ns, 2.12% hold buffers
    * - `22, reset repair, ECO revision <22-reset-repair.rst>`__
-     - ECO with its routed round and final; clear arc check passing; fill and sign-off run again after the fill's net list was mended
-     - +0.351 (extracted, flow)
+     - ECO with its routed round, final, fill, sign-off and every project check: SIGNOFF PASS, after the fill's net list was mended
+     - +0.351 (extracted)
      - 0
-     - +0.035 fast, flow's extraction (0.06 ns uncertainty)
+     - +0.067 slow, +0.053 fast, extracted (0.06 ns uncertainty)
      - 0
-     -
-     - 376 cells added or resized, 102 moved; 53.41% utilization
+     - 0 (kit deck, main rules)
+     - 376 cells added or resized, 102 moved; 53.41% utilization, 71.20 mW, clock network 22.42 mW
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20 and 21.
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20, 21 and 22.
 
-RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19), release 1.2 at commit ``f0f53c9`` (run 20) and release 1.3 at commit ``19e7807`` (run 21). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of release 1.3's run for both revisions, and the sign-off command's record check compares later runs against them.
+RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19), release 1.2 at commit ``f0f53c9`` (run 20) and release 1.3 at commit ``19e7807`` (run 21). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 22 (the repaired RTL, not a release) for both revisions, and the sign-off command's record check compares later runs against them.
