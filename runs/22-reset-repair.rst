@@ -121,4 +121,4 @@ The clear arc check was seen to fail on two broken copies of the base's final da
      - +0.146, +0.032 ns; +0.156, +0.039 ns
      - +0.105, +0.070 ns; +0.142, +0.054 ns
 
-Not done in this run: the full deck with its extra rule sets and density rules on either filled layout, the hand-off views (``make views``), and a new tree for the mean insertion. Run 22 is therefore not a release: the sign-off command passes on both revisions, and the clock report fails on the base's mean insertion.
+``make views`` and ``make views VIEW_REVISION=eco`` wrote both revisions' hand-off views from the run's final databases after it ended (about 2 min each), with ``SIZE 2180 BY 1832`` in both LEFs. Not done in this run: the full deck with its extra rule sets and density rules on either filled layout, and a new tree for the mean insertion. Run 22 is therefore not a release: the sign-off command passes on both revisions, and the clock report fails on the base's mean insertion.
