@@ -252,6 +252,122 @@ estimate_parasitics -placement
 puts "post_cts: $dummy_loads dummy loads taken out, leaf buffers sized:\
   [join [lmap {m c} [lsort -stride 2 -index 0 $leaf_sizes] {format "%s %d" $m $c}] ", "]"
 
+# Drive the large clock gates. An sg13g2_slgcp_1 has the drive of a small
+# gate, and the tree builder puts a gated tree's root at the middle of its
+# registers. The filter's lane gate drove two such roots, 200 and 400 um
+# away, and took 0.6 ns, which made its branch the latest, and the builder
+# delayed every other branch to match it. A clk_core gate with more than 64
+# clock pins below it gets an sg13g2_buf_16 beside its output.
+proc cutter_clock_pins_below {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set cell [$iterm getInst]
+      set output [$cell findITerm X]
+      if {$output eq "NULL"} { set output [$cell findITerm GCLK] }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match clkload* [$cell getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+proc cutter_clock_root {iterm} {
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+set gate_drivers 0
+foreach gate [$block getInsts] {
+  if {![string match *gcp* [[$gate getMaster] getName]]} continue
+  if {[cutter_clock_root [$gate findITerm CLK]] ne "clk_core"} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {[llength [cutter_clock_pins_below $gated_net]] <= 64} continue
+  lassign [$gate getLocation] gx gy
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$gated_net getName]] \
+    -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]] \
+    -buffer_name clk_gate_drive_${gate_drivers} -net_name clk_gate_drive_net_${gate_drivers}
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} { [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK }
+  }
+  incr gate_drivers
+}
+estimate_parasitics -placement
+puts "post_cts: $gate_drivers clock gate outputs buffered"
+
+# Take out the padding that the slow gates caused. The builder's delay
+# chains (delaybuf_*) at the top of each branch lose stages of about 0.1 ns
+# while their registers' mean stays later than the mean of the registers
+# that no delay stage serves.
+proc cutter_has_delay_above {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match delaybuf_* [$cell getName]]} { return 1 }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+proc cutter_register_mean {iterms} {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    if {[string match *u_macro* [[$iterm getInst] getName]]} continue
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin eq ""} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+set unpadded {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![cutter_has_delay_above [$iterm getNet]]} { lappend unpadded $iterm }
+}
+set unpadded_mean [cutter_register_mean $unpadded]
+set trimmed {}
+if {$unpadded_mean ne ""} {
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_*_clk_core [$inst getName]]} continue
+    if {[cutter_has_delay_above [[$inst findITerm A] getNet]]} continue
+    set chain [list $inst]
+    while {1} {
+      set loads {}
+      foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+      }
+      if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} break
+      lappend chain [lindex $loads 0]
+    }
+    set mean [cutter_register_mean [cutter_clock_pins_below [[$inst findITerm A] getNet]]]
+    if {$mean eq ""} continue
+    set stages [expr {min([llength $chain], int(($mean - $unpadded_mean) / 0.1))}]
+    if {$stages <= 0} continue
+    foreach cell [lrange $chain 0 [expr {$stages - 1}]] { lappend trimmed [$cell getName] }
+    puts [format "post_cts: %d of %d stages taken off the chain at %s, its registers' mean %.3f ns against %.3f ns" \
+      $stages [llength $chain] [$inst getName] $mean $unpadded_mean]
+  }
+}
+if {[llength $trimmed] > 0} {
+  remove_buffers {*}$trimmed
+}
+estimate_parasitics -placement
+
 # Delay the early clock gate branches. The tree builder balances a gated
 # branch against the free ones only coarsely, and the filter's hold and lane
 # gates come out earliest. Each clk_core gate whose earliest register
@@ -302,16 +418,6 @@ proc cutter_free_first_percentile {} {
 }
 lassign [cutter_free_first_percentile] free_low free_high
 set gate_stages 0
-proc cutter_clock_root {iterm} {
-  set net [$iterm getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} { set input [[$driver getInst] findITerm CLK] }
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return [$net getName]
-}
 foreach gate [$block getInsts] {
   if {![string match *gcp* [[$gate getMaster] getName]]} continue
   # clk_core's gates only; the register banks' gates are clk_cfg's
