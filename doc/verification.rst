@@ -94,7 +94,7 @@ Runs
    * - ``+test=rings``
      - ``trig_in`` 3 words after an enable with settle 0 (shortened, first word within the enable range), a trigger 120 words after a window, both ranges of a channel locked with triggers arriving, a trigger whose remaining words reach another locked window (must be lost), and ``trig_in`` every other word across the end of a stall. Each channel in turn is then enabled with settle 0 and gets ``trig_in`` 3 words later and a self-trigger 4 words after that, so both windows start at the enable and complete in the same word, and the ``trig_in`` window must come out first. Then channels 3, 2 and 1 in turn lock two windows and stay idle while ``trig_in`` every 100 words keeps the other three channels' windows queued, for about 11, 19 and 27 filter passes. No window of the idle channel may come out a second time. Last, in two halves with the core reset released at each ``clk_cfg`` phase, a window of channel 0 placed at a searched distance after a window of channel 3 finds the smallest lead of its last word over the older header with which it still follows that header by exactly one filter pass. Channel 3 is then disabled on the word after its window's last word (the offset is searched from the ports as well) and enabled again, so that its next window fills the following 128 ring words and completes with about that lead. The newer window must follow by exactly one pass when its lead is no smaller than the reference's, and must wait when it is smaller. This is done once with the two windows alone and once behind a third window of channel 3 that opens 60 words before the older one.
    * - ``+test=unfolder``
-     - Peaks at samples 0 and 255, exactly 24 photoelectrons, 30 photoelectrons (limit flag), pile-up 2 samples apart, and a saturated subtraction with ``S = 7``. Then three near-tie windows, each with one photoelectron whose deconvolved peak in segment 29 (samples 232 to 239) is a multiple of 4 and a second one in segment 30 or 31 that peaks 1, 2 or 0 codes higher (900 against 901 in segment 30, 902 in segment 31 and 900 in segment 30). The bench finds the pulse amplitudes with its own deconvolution. Only the argmax of the last group of four segments decides which photoelectron is found first, and the first record must come from the higher peak, or from segment 29 on the tie. Then four single-tap windows on channels 2 and 3 (``h[0] = 4096`` with ``S = 12``, ``h[0] = -1`` with ``S = 0``, ``h[13] = 32`` with ``S = 5`` and ``h[30] = -16384`` with ``S = 14``), each of which must read out all 20 of its sample offsets.
+     - Peaks at samples 0 and 255, exactly 24 photoelectrons, 30 photoelectrons (limit flag), pile-up 2 samples apart, and a saturated subtraction with ``S = 7``. Then three near-tie windows, each with one photoelectron whose deconvolved peak in segment 29 (samples 232 to 239) is a multiple of 4 and a second one in segment 30 or 31 that peaks 1, 2 or 0 codes higher (900 against 901 in segment 30, 902 in segment 31 and 900 in segment 30). The bench finds the pulse amplitudes with its own deconvolution. Only the argmax of the last group of four segments decides which photoelectron is found first, and the first record must come from the higher peak, or from segment 29 on the tie. Then five single-tap windows on channels 2 and 3 (``h[0] = 4096`` with ``S = 12``, ``h[0] = -1`` with ``S = 0``, ``h[13] = 32`` with ``S = 5``, ``h[30] = -16384`` with ``S = 14`` and ``h[31] = 256`` with ``S = 8``), each of which must read out all 20 of its sample offsets.
    * - ``+test=registers +seed=4``
      - Defaults, every strobe pattern on every read-write register, read-only writes, DECERR, store partial strobes, coefficient writes to an enabled channel and with a window in flight, store reads while the filter runs after core resets released at both ``clk_cfg`` phases, a write and a read on one address, and 24 back-to-back transactions with the response readies held high. Last, with every channel disabled and the core drained, ``test_mode`` is raised. A write to a free store word must answer and leave the word unchanged, and a core reset must then show in ``STATUS`` (bit 0 alone) and make an ``EPOCH`` read answer SLVERR. ``test_mode`` falls while ``rst_core_n`` is still low, so the synchronizer holds the core in reset until it is released as usual, and the store word is read back.
    * - ``+test=baseline``
@@ -109,7 +109,7 @@ Every run checks every record against the scoreboard. The AXI readies ``axi_brea
 Results
 -------
 
-All eleven runs pass on the RTL as it stands in ``tb/run_bench.sh``, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's windows, records and CPU time alone, without the build, from the default draw's mutant check on this bench (``build/signoff/default`` below), which runs the bench on the netlist that it simulates for its mutants, with no mutant switched on. The sign-off bench check of the same run reports 3.9 s for all runs together, against the budget of 40 s. ``signoff run signoff/cutter_wdu.toml --only lock,design,bench,coverage -j 4 --out build/signoff/cov`` passes all four checks on this bench, with the bench check (74 s) alongside the coverage check (75 s), which finds 1136 of 1139 lines and 439 of 440 branches reached. The sign-off command's gate-level check (``--only gatesim``) passes with this bench on the synthesized and final netlists of release 1.1, 22 of 22 items for the base revision (170 s) and for the ECO revision (164 s).
+All eleven runs pass on the RTL as it stands in ``tb/run_bench.sh``, with Verilator 5.046 at ``+period_ns=7.0``. The table gives each run's windows, records and CPU time alone, without the build, from the default draw's mutant check on this bench (``build/signoff/default`` below), which runs the bench on the netlist that it simulates for its mutants, with no mutant switched on. The sign-off bench check of the same run reports 4.0 s for all runs together, against the budget of 40 s. ``signoff run signoff/cutter_wdu.toml --only lock,design,bench,coverage -j 4 --out build/signoff/cov`` passed all four checks on the bench before the ``h[31]`` window of the unfolder run, with the bench check (74 s) alongside the coverage check (75 s), which found 1136 of 1139 lines and 439 of 440 branches reached. With the window, the same command with ``--only design,bench,coverage`` and 4 threads passes its three checks, with the bench check (77 s) alongside the coverage check (79 s), which finds 1147 of 1150 lines and 445 of 446 branches reached. The lock check was not run on this bench. The sign-off command's gate-level check (``--only gatesim``) passed with an earlier version of this bench on the synthesized and final netlists of release 1.1, 22 of 22 items for the base revision (170 s) and for the ECO revision (164 s).
 
 .. list-table::
    :header-rows: 1
@@ -123,52 +123,52 @@ All eleven runs pass on the RTL as it stands in ``tb/run_bench.sh``, with Verila
      - pass
      - 24
      - 48
-     - 0.19 s
+     - 0.24 s
    * - ``test=reset_core,seed=1``
      - pass
-     - 33
-     - 60
-     - 0.38 s
+     - 38
+     - 71
+     - 0.42 s
    * - ``test=reset_cfg,seed=2``
      - pass
      - 42
      - 82
-     - 0.62 s
+     - 0.71 s
    * - ``test=reset_both,seed=3``
      - pass
      - 27
      - 60
-     - 0.56 s
+     - 0.65 s
    * - ``test=backpressure``
      - pass
      - 17
      - 291
-     - 0.19 s
+     - 0.20 s
    * - ``test=rings``
      - pass
      - 172
      - 295
-     - 1.32 s
+     - 1.53 s
    * - ``test=unfolder``
      - pass
-     - 20
-     - 159
-     - 0.27 s
+     - 21
+     - 180
+     - 0.32 s
    * - ``test=registers,seed=4``
      - pass
      - 16
      - 32
-     - 0.22 s
+     - 0.29 s
    * - ``test=baseline``
      - pass
      - 8
      - 15
-     - 0.11 s
+     - 0.16 s
    * - ``test=sync``
      - pass
      - 9
      - 18
-     - 0.10 s
+     - 0.11 s
    * - ``test=disable``
      - pass
      - 5
@@ -253,17 +253,32 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - 20 of 20
      - 215 s
    * - default
-     - as it stands
+     - before the ``h[31]`` window
      - 26 of 30
      - 19 of 20
      - 262 s
    * - seed 2
-     - as it stands
+     - before the ``h[31]`` window
      - 25 of 30
      - 20 of 20
      - 286 s
+   * - seed 2
+     - before the ``h[31]`` window
+     - 25 of 30
+     - 20 of 20
+     - 242 s
+   * - seed 2
+     - as it stands
+     - 26 of 30
+     - 20 of 20
+     - 224 s
+   * - default
+     - as it stands
+     - 26 of 30
+     - 19 of 20
+     - 212 s
 
-The last two rows come from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/default`` and from the same command with ``--seed 2 --out build/signoff/seed2``, each with 4 threads on this bench and the RTL as it stands. Their bench checks took 103 s and 89 s alongside the mutant checks, with the layout flow running beside them. The two rows before them are the same commands on release 1.3's RTL and bench, whose bench checks took 68 s and 67 s. The repair of the time base moves ``register_file.sv:272`` back among the survivors (below), and both draws change with the netlist. The seed 2 row before them is the same command on the bench before the ``test_mode`` part and the same-word pair on every channel, with a bench check of 66 s. The default row before them comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut4`` on that earlier bench, which took 184 s of wall time. Its bench check (67 s) ran alongside the mutant check (184 s). The wall times of the rows added since the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
+The last three rows come from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --seed 2 --out build/signoff/seed2``, run before and after the ``h[31]`` window was added to the unfolder run, and from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/default`` with the window, each with 4 threads on the RTL as it stands. Their bench checks took 74 s, 71 s and 74 s alongside the mutant checks, and the three commands took 243 s, 225 s and 212 s of wall time. The window changes nothing in the default draw, which leaves the same four survivors and the same control survivor as before. The two rows before them come from the same default and seed 2 commands on the bench before the window, whose bench checks took 103 s and 89 s alongside the mutant checks, with the layout flow running beside them. The two rows before those are the same commands on release 1.3's RTL and bench, whose bench checks took 68 s and 67 s. The repair of the time base moves ``register_file.sv:272`` back among the survivors (below), and both draws change with the netlist. The seed 2 row before those is the same command on the bench before the ``test_mode`` part and the same-word pair on every channel, with a bench check of 66 s. The default row before those comes from ``signoff run signoff/cutter_wdu.toml --only bench,mutants -j 4 --out build/signoff/mut4`` on that earlier bench, which took 184 s of wall time. Its bench check (67 s) ran alongside the mutant check (184 s). The wall times of the rows added since the ``TIME_LOW`` part are those of the mutant check alone. The rows on the earlier RTL were taken before the last three RTL changes, and both draws have moved since. The default draw gained a survivor in the argmax, whose groups now compare their four segments in one step, and caught 25 of 30 until the near-tie part was added.
 
 These survivors of the default draw are now caught:
 
@@ -300,8 +315,14 @@ Of the second draw, the sync part catches bit 0 of the ``since_sync`` increment 
      - The ``test_mode`` part of the register run. The store write made in ``test_mode`` reaches the SRAM (``read of 6b4 gives 7a10d8ee, expected 85ef2711``).
    * - ``reset_sync.sv:20``, the port input of the core reset bypass stuck at 1
      - The ``test_mode`` part of the register run. The core never enters reset in ``test_mode`` (``STATUS in a test_mode core reset reads 00000008``, and the ``EPOCH`` read answers OKAY).
+   * - ``deconv_filter.sv:354``, bit 3 of the sample that the filter stages for lane 0 of its next block stuck at 1, at the output of ``(read_start == LAST_START) ? '0 : window_samples[lane]``, which gives 0 ahead of a new window
+     - The ``h[31]`` window in the single-tap part of the unfolder run. An offset at sample 152 reads 2682 instead of 2674 (``got record 6980a7a0 (channel 2, index 152, amplitude 2682, ...), expected record 6980a720 (channel 2, index 152, amplitude 2674, ...)``), and the flat outputs at samples 0 and 8 come out as records of amplitude 8.
 
-Each of the three fails its own part in the second draw's mutant check. In a copy of the bench built against that draw's netlist, each fails that part and no other run, and the parts were seen to fail there before they were kept.
+Each of the four fails its own part in the second draw's mutant check. In a copy of the bench built against that draw's netlist, each fails that part and no other run, and the parts were seen to fail there before they were kept.
+
+The staging mutant reaches the outputs through ``h[31]`` alone. The filter computes the eight outputs ``y[8b]`` to ``y[8b + 7]`` of block ``b`` in eight lanes. At the start of the block lane ``i`` is loaded with the staged sample ``x[8b - 31 + i]``, which it multiplies by ``h[31]`` in the block's first cycle, and the samples then move one lane down each cycle. Lane 0's staged sample therefore enters ``acc[8b]`` only, and only with ``h[31]``. With the mutant every stage load writes 1 into its bit 3, so ``acc[8b]`` grows by ``8 * h[31]`` wherever bit 3 of ``x[8b - 31]`` is 0, in every block except the first block of the first window after a core reset, which starts from the reset value. For ``b`` from 0 to 3 that sample lies before the window, where the specification takes it as 0, so ``y[0]``, ``y[8]``, ``y[16]`` and ``y[24]`` are always affected. The specification allows any 16-bit ``h[31]``, so a port can show the mutant. The bench's main kernel has ``h[31] = 1``, and its other single-tap kernels have 0 there. An error of 8 in ``acc`` then moves ``y`` by one code only where ``acc`` lies within 8 of a rounding step, and every run of the bench before the new window passed with the mutant switched on. The new window, on channel 2 with ``h[31] = 256`` and ``S = 8``, gives ``y[n] = x[n - 31]`` exactly, with ``y[0]`` to ``y[30]`` at 0, and its records read out the 20 offsets with ``R_th = 1``. With the mutant every flat output at ``n = 8b`` reads 8, and an offset that lands on such an output with bit 3 clear reads 8 more.
+
+A copy of the bench with this window was built outside the repository with the mutant check's own build command, against the second draw's netlist (``mutated.v``), and every run was started from all ones, as the mutant check starts them. With ``+signoff_mutant=32`` the unfolder run fails in that window (20 errors, the first at its record 3) and the other ten runs pass, and with no mutant switched on all eleven runs pass. ``tb/run_bench.sh`` passes all eleven runs on the RTL. The second draw's mutant check then reports the mutant as caught by the unfolder run.
 
 Survivors
 ~~~~~~~~~
@@ -340,7 +361,7 @@ On release 1.3's RTL the second draw left five survivors on that bench. Each was
 - ``sram_2p_256x32.sv:23``, read port B of the channel 2 ring enabled in every cycle, also in ``test_mode``. The filter takes a ring word three cycles after it asked that ring for it, and only in a cycle that its fetch pipeline marks as due and inside the window. The RTL makes that read too, at the same address. The extra reads change the macro output only in cycles whose word nothing takes, and in the kit's model a read never changes the array. In ``test_mode`` the mutant reads ring 2 while the RTL holds it disabled, but the filter then writes its results into the work buffers, which ``test_mode`` holds disabled as well. Simulated: every run, ``probe2`` and ``probe5`` agree at the ports.
 - ``unfolder.sv:267``, bit 1 of the last word that an iteration reads (``read_final_word``) stuck at 1 in every cycle after it was loaded. When the template span ends on an even segment, the iteration reads one segment more. That segment lies past the span (template offsets of 32 and more), so its correction is 0, its words are written back as they were read, and its maximum is loaded again with the value it holds, in step 1 of the next iteration, after peak selection has read the maxima. Records and their order therefore do not change. The two extra write-backs keep port B of the work buffer busy in 12 of the 18 steps of an iteration instead of 10, and a filter write that meets them waits up to two cycles longer. With ``hit_ready`` high the unfolder has finished a window long before the filter ends the next one, so the delay never reaches a port: every run, ``probe2`` and ``probe5`` agree at the ports. It reaches the ports when the hit FIFO holds the unfolder back until it iterates while the filter writes the last words of the next window. In ``probe6`` 2 of the 256 steps differ. In one the next header and its 24 records leave one cycle later, and in the other a ``STATUS`` read sees the filter busy bit one cycle longer (``000c000e`` against ``000c000c``). The specification does not fix either to the cycle, so no check written from it can see this mutant. It stays open. In ``probe5`` every window stops at its first stop test, so iterations in ``test_mode``, where the work buffers return a stale word, were not reached.
 
-On the RTL as it stands the second draw leaves ``clock_gate.sv:10``, ``sram_2p_256x32.sv:23``, ``coef_store.sv:79`` and ``unfolder.sv:267`` as above, and in place of ``adc_input.sv:30`` a new one, ``deconv_filter.sv:354``: bit 3 of the samples that the filter stages for its next block (0 ahead of a new window) stuck at 1. It was neither analysed nor simulated, so whether a port can show it is not known. With 25 of 30 the second draw is still below the bar of 26.
+On the RTL as it stands the second draw sets ``adc_input.sv:30`` aside by its own rule, without proof, and counts it neither as caught nor as a survivor. In its place it draws ``deconv_filter.sv:354``, which survived the bench before the ``h[31]`` window and is now caught (above). The draw leaves ``clock_gate.sv:10``, ``sram_2p_256x32.sv:23``, ``coef_store.sv:79`` and ``unfolder.sv:267`` as above, and with 26 of 30 it meets the bar of 26.
 
 Not checked
 -----------

@@ -1270,23 +1270,23 @@
   task automatic exact_filter_windows();
     int kernel [TAPS];
     int template_taps [TAPS];
-    int channels [4];
-    int tap_positions [4];
-    int shifts [4];
-    int signs [4];
+    int channels [5];
+    int tap_positions [5];
+    int shifts [5];
+    int signs [5];
     int probes;
     int offset;
     int index;
     longint word;
     longint sample;
 
-    channels = '{2, 3, 2, 3};
-    tap_positions = '{0, 0, 13, 30};
-    shifts = '{12, 0, 5, 14};
-    signs = '{1, -1, 1, -1};
+    channels = '{2, 3, 2, 3, 2};
+    tap_positions = '{0, 0, 13, 30, 31};
+    shifts = '{12, 0, 5, 14, 8};
+    signs = '{1, -1, 1, -1, 1};
     template_taps = '{default: 0};
     template_taps[0] = 32767;
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 5; n++) begin
       int c;
       c = channels[n];
       $display("unfolder: exact filter, channel %0d, h[%0d] = %0d, S = %0d", c, tap_positions[n],

@@ -70,7 +70,7 @@ Open: the base's mean clk_core register insertion (2.359 ns against 2.327 ns), w
 
 Closed in release 1.3: the area recovery. The outline is at the die-area goal, utilization is 53% to the whole percent on both revisions' final databases, which the floorplan check holds as a band of 52.5% up to 53.5% (`tests/flow/bad_utilization.sh` shows it failing on each side), and every target of release 1.2 is still met. The base holds 60 spare cell groups (10,778 um2, 0.97% of the cell area), each with NAND2, NOR2, two inverters, AND-OR, OR-AND, XOR2, a 2:1 mux, a drive-4 buffer and the core's scan flop with reset, tied low by at most eight inputs a tie, fixed in place so that no cell row lies more than 158 um from a group; the spare cell check lists them by name and place on both final databases and fails on a spare that was removed, moved or connected (`tests/flow/bad_spares.sh`). The clock report now fails on a skew over 0.85 ns, a mean insertion over release 1.2's 2.327 ns or an SRAM lead outside 0 to 0.5 ns (`tests/flow/bad_clock_report.sh`). Closed in release 1.2: the clock network power work, with the ECO's round on its own routed layout (runs/18, runs/20). Closed in release 1.1.1 and 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, the final layout check of each filled layer's global and window density over the block (`tests/flow/bad_final_layout.sh`), timing with the fill bounded and met, and scan shift on the ECO netlist.
 
-Also open: the second mutant draw (`--seed 2`) catches 25 of 30 on the bench, under the bar of 26. On the repaired RTL it leaves four survivors whose written reasons were simulated on release 1.3's RTL, one of them (`unfolder.sv:267`) shown at the ports only as one-cycle timing under back-pressure that the specification leaves free, and a new one (`deconv_filter.sv:354`) that was neither analysed nor simulated (*Cutter-WDU verification*). The kit deck's density items that the chip completes stay on the pending list of the full deck's configuration (`signoff/pending`), with their figures on the new outline. The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20, runs/21, runs/22).
+Also open: four survivors of the second mutant draw (`--seed 2`), whose written reasons were simulated on release 1.3's RTL, one of them (`unfolder.sv:267`) shown at the ports only as one-cycle timing under back-pressure that the specification leaves free. The draw catches 26 of 30, at the bar of 26, since a single-tap window with `h[31]` in the unfolder run catches `deconv_filter.sv:354` (*Cutter-WDU verification*). The kit deck's density items that the chip completes stay on the pending list of the full deck's configuration (`signoff/pending`), with their figures on the new outline. The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20, runs/21, runs/22).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
