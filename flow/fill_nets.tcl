@@ -2,7 +2,8 @@
 
 # Fill adds capacitance to the wires beside, above and below it. List every
 # net with a pin within FILL_SLEW_MARGIN of the design's transition limit at
-# the slow corner, so that the fill stage keeps its shapes away from them.
+# the slow corner, and the nets of the tightest setup paths, so that the
+# fill stage keeps its shapes away from them.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TIMING_DB)
@@ -91,6 +92,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "fill_nets: $sram_nets more nets into SRAM inputs"
+
+# Keep the nets of the tightest setup paths clear too. Grounded fill took
+# up to 0.144 ns off a path's setup slack at the slow corner (runs/22), and
+# in run 23 it took the base's worst path from 0.071 to -0.040 ns. Every net
+# on the worst path to each endpoint under 0.3 ns, about twice that loss,
+# is listed.
+set setup_limit 0.3
+set setup_nets 0
+set setup_paths [find_timing_paths -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1 -slack_max $setup_limit]
+foreach path $setup_paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    foreach net [get_nets -quiet -of_objects $pin] {
+      set name [get_full_name $net]
+      if {![dict exists $nets $name]} { incr setup_nets }
+      dict set nets $name 1
+    }
+  }
+}
+puts [format "fill_nets: %d more nets on the paths to %d endpoints under %.3f ns of setup slack" \
+  $setup_nets [llength $setup_paths] $setup_limit]
 
 set handle [open $::env(FILL_NETS) w]
 foreach net [lsort [dict keys $nets]] {
