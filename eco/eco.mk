@@ -54,33 +54,45 @@ $(ECO_ROUTE_DB): $(REPAIR_OUT_DB) $(STAMPS)/eco.stamp
 		ROUTE_IN_DB=$(abspath $(ECO_REPAIRED_DB)) ROUTE_OUT_DB=$(abspath $(ECO_FIRST_ROUTE_DB))
 	$(MAKE) --no-print-directory eco-routed-round
 
-# A second round on the routed ECO, with its own extracted parasitics. The
+# Rounds on the routed ECO, each with its own extracted parasitics. The
 # first round times the nets that it changes on placement estimates, and in
 # an earlier trial (run 18) two of its new nets at SRAM data pins lost
 # 0.067 ns of hold once routed, more than its margin, and one net routed to
-# 0.907 ns. This round repairs what the routed wires show with the same
-# margins. Where it changes nothing, the first round's routed database is
-# the ECO's.
+# 0.907 ns. A routed round repairs what the routed wires show with the same
+# margins, and the nets that it changes are again timed on estimates until
+# they are routed, so the next round checks them: in run 23 the second
+# round's reroute left one net at 0.7725 ns against 0.75 ns. The rounds
+# stop at the first that changes nothing, whose input routing is the ECO's,
+# and after ECO_ROUTED_ROUNDS at most.
+ECO_ROUTED_ROUNDS ?= 3
+
 .PHONY: eco-routed-round
 eco-routed-round:
-	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_eco_routed_extract \
-		EXTRACT_DB=$(abspath $(ECO_FIRST_ROUTE_DB)) EXTRACT_DIR=$(abspath $(ECO_DIR))/routed_rc
-	cp $(ECO_DIR)/5_1_grt.sdc $(ECO_DIR)/5_1_first.sdc
-	$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_routed \
-		ECO_IN_DB=$(abspath $(ECO_FIRST_ROUTE_DB)) ECO_IN_SDC=5_1_first.sdc ECO_SDC=eco/cutter_wdu.sdc \
-		EXTRACT_DIR=$(abspath $(ECO_DIR))/routed_rc ECO_PREFIX=eco_routed_ \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		ECO_OUT_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb ECO_OUT_SDC=$(abspath $(ECO_DIR))/5_1_grt.sdc
-	@if grep -q "^eco: 0 cells added, 0 resized, 0 of the base's cells moved" \
-			$(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(ECO_VARIANT)/5_2_eco_routed.log; then \
-		echo "eco: the routed round changed nothing, the first round's routing stands"; \
-		cp $(ECO_FIRST_ROUTE_DB) $(ECO_ROUTE_DB); \
-	else \
-		ECO_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb $(ECO_COUNT) && \
-		$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_eco_routed_route \
-			ROUTE_IN_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb ROUTE_OUT_DB=$(abspath $(ECO_ROUTE_DB)); \
-	fi
+	cp $(ECO_FIRST_ROUTE_DB) $(ECO_DIR)/5_2_round_in.odb
+	@for round in $$(seq 1 $(ECO_ROUTED_ROUNDS)); do \
+		suffix=$$( [ $$round -eq 1 ] || echo $$round ); \
+		echo "eco: routed round $$round"; \
+		$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_2_eco_routed$${suffix}_extract \
+			EXTRACT_DB=$(abspath $(ECO_DIR))/5_2_round_in.odb EXTRACT_DIR=$(abspath $(ECO_DIR))/routed_rc || exit 1; \
+		cp $(ECO_DIR)/5_1_grt.sdc $(ECO_DIR)/5_1_first.sdc; \
+		$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_routed$$suffix \
+			ECO_IN_DB=$(abspath $(ECO_DIR))/5_2_round_in.odb ECO_IN_SDC=5_1_first.sdc ECO_SDC=eco/cutter_wdu.sdc \
+			EXTRACT_DIR=$(abspath $(ECO_DIR))/routed_rc ECO_PREFIX=eco_routed$${suffix}_ \
+			ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+			ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+			ECO_OUT_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb ECO_OUT_SDC=$(abspath $(ECO_DIR))/5_1_grt.sdc || exit 1; \
+		if grep -q "^eco: 0 cells added, 0 resized, 0 of the base's cells moved" \
+				$(FLOW_WORK)/logs/ihp-sg13g2/cutter_wdu/$(ECO_VARIANT)/5_2_eco_routed$$suffix.log; then \
+			echo "eco: routed round $$round changed nothing, its input routing stands"; \
+			cp $(ECO_DIR)/5_2_round_in.odb $(ECO_ROUTE_DB); \
+			exit 0; \
+		fi; \
+		ECO_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb $(ECO_COUNT) || exit 1; \
+		$(ECO_SCRIPT) RUN_SCRIPT=$(CURDIR)/flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_eco_routed$${suffix}_route \
+			ROUTE_IN_DB=$(abspath $(ECO_DIR))/5_2_eco_routed.odb ROUTE_OUT_DB=$(abspath $(ECO_DIR))/5_2_round_in.odb || exit 1; \
+	done; \
+	echo "eco: routed round $(ECO_ROUTED_ROUNDS) still changed cells; its routing is the ECO's, unchecked by a further round"; \
+	cp $(ECO_DIR)/5_2_round_in.odb $(ECO_ROUTE_DB)
 
 # Fill, final database and GDS as the base's
 eco-final: $(ECO_FINAL_DB)
