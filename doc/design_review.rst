@@ -136,8 +136,8 @@ The last column names the testbench run (described in `Cutter-WDU verification <
    * - 24
      - The unchanged ECO on a changed base was clean on its placement estimates and missed once routed, twice (hold -0.022 ns at work buffer SRAM data pins, 0.907 ns transitions).
      - not graded
-     - The ECO runs a second round on its own routed layout with extracted parasitics and the same margins, and routes again only what that round changes (``eco/eco.mk``).
-     - ``runs/`` 20, release run
+     - The ECO runs further rounds on its own routed layout with extracted parasitics and the same margins, each routing again only what it changes, until a round changes nothing, three at most (``eco/eco.mk``). A single round left one rerouted net at 0.7725 ns against 0.75 ns in run 23.
+     - ``runs/`` 20, release run; ``runs/`` 23
    * - 25
      - A die-area bound taken from release 1.2's cells alone (3,962,000 um2) puts the base at 53.2 to 53.3% once 0.5 to 1% of spares are added, and the ECO revision at up to 53.4%, which leaves 0.2 to 0.7% of cell area for any other growth before the 53.5% edge of the band. No aspect ratio recovers it, and the outline may not grow.
      - not graded

@@ -88,7 +88,7 @@ TopMetal2 belongs to the chip. You must connect the chip's TopMetal2 straps to t
 IR drop
 ~~~~~~~
 
-The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of run 22 (``runs/``) dropped 0.15% (1.86 mV) on VSS and 0.11% (1.32 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources, and the chip's grid may use what remains of the 2%.
+The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of run 23 (``runs/``) dropped 0.15% (1.84 mV) on VSS and 0.10% (1.17 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources, and the chip's grid may use what remains of the 2%.
 
 Fill and density
 ----------------
@@ -98,11 +98,11 @@ The delivered GDS is filled to the kit's density rules over the block's own area
 The kit's density rules are judged where the layout is complete, at chip level. The block is a partition: its GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps, so a density window that reaches into either is completed by the chip's layout, not by the block. The sign-off configurations of both revisions therefore run the kit deck's main rules on the filled GDS, which hold the fill, and leave the density rules off. The project's final layout check (``scripts/check_final_layout.py``) holds, on both revisions, each filled layer's global density over the block's area and its density over the block's part of every 800 um window, against the kit's values. The kit deck's density rules are still run on both filled layouts (``signoff/cutter_wdu_drc_full.toml``), as the record of what the chip completes: TopMetal2's global density (TM2.c) and, in the windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h).
 
 - Activ and GatPoly fill lies only between cells, never over a cell outline, and keeps the kit's spacing to every device layer, the wells and the cells.
-- Metal1 to Metal5 fill keeps 0.42 um from the block's own metal on its layer. Around the wires of nets whose pins come within 30% of the transition limit without fill, of nets that reach an output port and of nets into an SRAM input, it keeps 2 um away on their layer and on the layers above and below.
+- Metal1 to Metal5 fill keeps 0.42 um from the block's own metal on its layer. Around the wires of nets whose pins come within 30% of the transition limit without fill, of nets that reach an output port, of nets into an SRAM input and of nets on the worst path to each endpoint with less than 0.3 ns of setup slack at the slow corner, it keeps 2 um away on their layer and on the layers above and below.
 - TopMetal1 fill lies between the supply straps, 3 um from them.
 - No fill lies over an SRAM, in the notch, or on TopMetal2.
 
-.. list-table:: Density over the block's area (3,514,509 um2), base revision, from the fill stage and the project's final layout check in run 22
+.. list-table:: Density over the block's area (3,514,509 um2), base revision, from the fill stage and the project's final layout check in run 23
    :header-rows: 1
 
    * - Layer
@@ -110,8 +110,8 @@ The kit's density rules are judged where the layout is complete, at chip level. 
      - With fill
      - Kit's global limits
    * - Activ
-     - 30.3%
-     - 36.66%
+     - 30.2%
+     - 36.63%
      - 35 to 55%
    * - GatPoly
      - 17.7%
@@ -119,34 +119,34 @@ The kit's density rules are judged where the layout is complete, at chip level. 
      - at least 15%
    * - Metal1
      - 25.3%
-     - 43.99%
+     - 44.01%
      - 35 to 60%
    * - Metal2
      - 14.2%
-     - 37.81%
+     - 37.84%
      - 35 to 60%
    * - Metal3
      - 16.9%
-     - 39.40%
+     - 39.44%
      - 35 to 60%
    * - Metal4
      - 12.8%
-     - 44.57%
+     - 44.68%
      - 35 to 60%
    * - Metal5
-     - 7.6%
-     - 44.48%
+     - 7.5%
+     - 44.59%
      - 35 to 60%
    * - TopMetal1
      - 7.9%
-     - 29.79%
+     - 29.81%
      - 25 to 70%
    * - TopMetal2
      - 0%
      - 0%
      - 25 to 70%
 
-In every 800 um window of the deck's grid the fill covers at least 34.7% (Activ) and 27.4% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision keeps 2 um clear around more nets, because its transition limit is 0.75 ns: over the block's area it has Activ 36.68%, Metal1 to Metal5 37.11 to 43.79% and TopMetal1 29.03%, and its lowest windows are at 34.7% (Activ) and 26.4% (Metal2). On release 1.3's outline four windows reach far enough into the notch to fail the kit deck's window rules whatever the block holds, those at x 1,200 and 1,380 um and y 800 and 1,032 um: to reach 25% of a full window from its own part, the block would need 39.7%, 51.2% and 54.7% of its area in three of them and 99.5% in the corner one.
+In every 800 um window of the deck's grid the fill covers at least 34.7% (Activ) and 27.4% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision keeps 2 um clear around more nets, because its transition limit is 0.75 ns: over the block's area it has Activ 36.66%, Metal1 to Metal5 37.22 to 43.81% and TopMetal1 28.92%, and its lowest windows are at 34.7% (Activ) and 26.2% (Metal2). On release 1.3's outline four windows reach far enough into the notch to fail the kit deck's window rules whatever the block holds, those at x 1,200 and 1,380 um and y 800 and 1,032 um: to reach 25% of a full window from its own part, the block would need 39.7%, 51.2% and 54.7% of its area in three of them and 99.5% in the corner one.
 
 What the chip's fill must do:
 
@@ -154,7 +154,7 @@ What the chip's fill must do:
 - Fill the notch, which the block leaves empty. The kit deck's 800 um windows that reach into the notch count it as empty when the block is checked alone, so they reach their 25% only with the chip's own layout in the notch.
 - Bring TopMetal2 over the block to the kit's 25% with the chip's straps and fill. TopMetal2 over the block is free for them, subject to TM2.bR as given under Power.
 
-The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (run 22).
+The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (run 23). The fill keeps clear of the nets on the tightest setup paths for this reason: without that, the base's two worst paths reached -0.040 and -0.005 ns with grounded fill.
 
 .. list-table:: Timing without fill and with grounded fill, ``func`` mode
    :header-rows: 1
@@ -164,28 +164,28 @@ The sign-off parasitics do not contain the fill, because the extractor reads the
      - Hold WNS (ns)
      - Transition misses
    * - Base, slow
-     - +0.249 / +0.105
-     - +0.084 / +0.082
+     - +0.071 / +0.026
+     - +0.114 / +0.131
      - 0 / 0
    * - Base, fast
-     - +2.389 / +2.370
-     - +0.063 / +0.070
+     - +2.464 / +2.462
+     - +0.066 / +0.058
      - 0 / 0
    * - ECO, slow
-     - +0.351 / +0.142
-     - +0.067 / +0.069
+     - +0.356 / +0.239
+     - +0.118 / +0.121
      - 0 / 0
    * - ECO, fast
-     - +2.394 / +2.389
-     - +0.035 / +0.054
+     - +2.462 / +2.460
+     - +0.056 / +0.051
      - 0 / 0
 
-The figures are the flow's routed timing. Without fill it reads fast-corner hold 2 ps above sign-off's on the base revision (+0.061 ns), and setup within 1 ps. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
+The figures are the flow's routed timing. Without fill it reads fast-corner hold 1 ps above sign-off's on the base revision (+0.065 ns), and setup within 1 ps. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
 
 Clocks
 ------
 
-clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. The clock generator drives the block's clock insertion. At run 22's sign-off the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same (``runs/``, run 22; the sign-off command's port skew check at each corner in the ``func`` mode).
+clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. The clock generator drives the block's clock insertion. At run 23's sign-off the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same (``runs/``, run 23; the sign-off command's port skew check at each corner in the ``func`` mode).
 
 .. list-table::
    :header-rows: 1
@@ -195,15 +195,15 @@ clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 i
      - Typical corner
      - Fast corner
    * - clk_core
-     - 2.25 ns
-     - 1.47 ns
-     - 1.04 ns
+     - 2.06 ns
+     - 1.36 ns
+     - 0.97 ns
    * - clk_cfg
-     - 2.23 ns
-     - 1.46 ns
-     - 1.02 ns
+     - 2.04 ns
+     - 1.33 ns
+     - 0.93 ns
 
-Every port register lies within 0.32 ns of its clock's mean at the slow corner, 0.21 ns at typical and 0.15 ns at fast. Over all clk_core registers the insertion at the slow corner is 2.02 to 2.79 ns (mean 2.36 ns, the clock report's figure with the flow's extraction), and the SRAM clock pins are at 1.89 to 2.13 ns. Release 1.3's tree had 2.12, 1.40 and 0.99 ns at the clk_core port registers and 2.04, 1.34 and 0.94 ns at the clk_cfg ones, so the chip's clock generator sees about 0.13 ns more insertion on clk_core and 0.19 ns more on clk_cfg at the slow corner, and up to 0.08 ns more at the others. The two clocks' port registers differ by 0.02 ns at the slow corner, which the block's timing of the paths between them includes.
+Every port register lies within 0.30 ns of its clock's mean at the slow corner, 0.21 ns at typical and 0.15 ns at fast. Over all clk_core registers the insertion at the slow corner is 1.87 to 2.59 ns (mean 2.16 ns, the clock report's figure with the flow's extraction), and the SRAM clock pins are at 1.69 to 1.99 ns. Release 1.3's tree had 2.12, 1.40 and 0.99 ns at the clk_core port registers and 2.04, 1.34 and 0.94 ns at the clk_cfg ones, so the chip's clock generator sees up to 0.06 ns less insertion on clk_core and at most 0.01 ns less on clk_cfg. The two clocks' port registers differ by 0.02 ns at the slow corner, which the block's timing of the paths between them includes.
 
 The AXI ports are timed on clk_cfg. You must drive and sample them with clk_cfg, or with a clock in phase with it at the ports.
 

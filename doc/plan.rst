@@ -307,15 +307,17 @@ The tree builder makes each clock's tree with clusters of at most 8 sinks and 50
 - A leaf buffer more than 100 um from the centre of its sinks goes to its sink nearest its parent. The builder puts a cluster's buffer on the nearest free site when the cluster's centre falls on an SRAM or a blockage, which for the unfolder registers beside the notch was the core's top row.
 - A buffer of the tree's last level (``clkbuf_*__f_*``) more than 200 um from the centre of its leaves goes to that centre, so that the long wire from the tree's tap is driven into one buffer input and the leaves get a sharp edge.
 - An inner H-tree buffer whose route from its parent to its children runs more than 250 um longer through it goes to the nearest point of the box between its parent and its children's centre. The builder puts each level at the centre of its region, empty rows included, and in a trial of the 53% outline one such buffer stood 450 um off its way and made 60 registers 0.5 ns late.
-- Each leaf buffer takes the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose slowest clock pin switches within 0.10 ns at the slow corner (about 65 ps at typical). Eight clock pins and their cluster wire need only an ``sg13g2_buf_4``, which switches 0.04 pJ a cycle inside itself against 0.14 pJ and presents 3.7 fF to its parent against 17 fF. In the release layout 1,104 leaves are ``sg13g2_buf_4``, 11 ``sg13g2_buf_8`` and 2 ``sg13g2_buf_16``.
-- Each clk_core clock gate whose earliest register arrives more than 0.05 ns before the free registers' first percentile gets ``sg13g2_buf_16`` stages at its clock input until it does not, eight at most, and never so many that the branch's latest register comes after the latest free register. The tree builder balances a gated branch against the free ones only coarsely, and the filter's hold and lane gates come out earliest (4 and 3 stages in the release layout).
+- Each leaf buffer takes the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` whose slowest clock pin switches within 0.10 ns at the slow corner (about 65 ps at typical). Eight clock pins and their cluster wire need only an ``sg13g2_buf_4``, which switches 0.04 pJ a cycle inside itself against 0.14 pJ and presents 3.7 fF to its parent against 17 fF. In run 23's layout 1,110 leaves are ``sg13g2_buf_4``, 10 ``sg13g2_buf_8`` and 3 ``sg13g2_buf_16``.
+- Each clk_core clock gate with more than 64 clock pins below it gets an ``sg13g2_buf_16`` beside its output. The gate cell (``sg13g2_slgcp_1``) has the drive of a small gate, and the builder puts the gated tree's root in the middle of its registers. In run 22 the filter's lane gate drove its two roots, 200 and 400 um away, in 0.6 ns, so its branch was the latest and the builder padded every other branch to match it, eight stages on the register tree's root alone.
+- The builder's delay chains at the top of each branch then lose stages of about 0.1 ns while the mean arrival of their registers stays later than that of the registers which no delay stage serves. In run 23 this took two stages off the register tree's root and one off a gated branch, and lowered the mean register insertion at the tree stage by 0.19 ns against run 22 on the same placement.
+- Each clk_core clock gate whose earliest register arrives more than 0.05 ns before the free registers' first percentile gets ``sg13g2_buf_16`` stages at its clock input until it does not, eight at most, and never so many that the branch's latest register comes after the latest free register. The tree builder balances a gated branch against the free ones only coarsely, and the filter's hold and lane gates come out earliest once their outputs are buffered (3 stages and 1 in run 23's layout).
 - A register clock pin that the tree left on a long trunk wire (over 0.12 ns of slew at the slow corner, with the slow corner's wire capacitance) gets a buffer beside it, so that its edge meets the 150 ps limit at typical once the wire is routed.
 - The clk_core tree, with its gates and SRAM branches, comes out deeper than the small clk_cfg tree, which would leave every clk_cfg to clk_core path short of hold. A chain of ``sg13g2_buf_16`` between the ``clk_cfg`` port and its tree delays clk_cfg until the two clocks' mean register arrivals agree within 50 ps. The chain has the same cells as the tree, so it follows it across corners.
 - The delay buffers that serve only SRAM clock pins are taken out until those pins lead the registers' mean arrival by up to 0.5 ns. The early SRAM clock gives the read path its margin and takes 0.5 ns off the 1.3 ns that each SRAM input must hold after the launching register's edge (1.09 ns of ``DIN`` hold, 0.18 ns of derate on the split and 0.04 ns of uncertainty). A branch whose padding also serves registers keeps it.
 
 The tree was planned for power (``runs/``, run 20). In release 1.1 every tree cell was ``sg13g2_buf_16``, and the clock network drew 48.9 mW of the block's 97.6 mW on the workload: 28.3 mW in the 1,117 leaf buffers, 20.9 mW of it inside them, and 3.3 mW in 864 dummy loads. Light leaves and no dummy loads were expected to save about 20 mW, and the longer trunk segments about 2 mW more. Release 1.2's clock network draws 22.2 mW, and the block 70.7 mW.
 
-The skew target for clk_core's registers is 0.85 ns at the slow corner with extracted parasitics. The clock report fails when the skew is over it, when the mean register insertion is over release 1.2's 2.327 ns, or when the SRAM clock pins' lead on the registers' mean is outside 0 to 0.5 ns. Each figure is compared as printed, to 1 ps. Release 1.1's tree, built of ``sg13g2_buf_16`` with a trunk buffer every 300 um, missed the target at 0.905 ns (insertion 1.911 to 2.815 ns). Release 1.2's tree meets it at 0.792 ns (insertion 2.020 to 2.811 ns, mean 2.327 ns), with the SRAM clock pins 0.307 ns ahead of the registers' mean. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics.
+The skew target for clk_core's registers is 0.85 ns at the slow corner with extracted parasitics. The clock report fails when the skew is over it, when the mean register insertion is over release 1.2's 2.327 ns, or when the SRAM clock pins' lead on the registers' mean is outside 0 to 0.5 ns. Each figure is compared as printed, to 1 ps. Release 1.1's tree, built of ``sg13g2_buf_16`` with a trunk buffer every 300 um, missed the target at 0.905 ns (insertion 1.911 to 2.815 ns). Release 1.2's tree meets it at 0.792 ns (insertion 2.020 to 2.811 ns, mean 2.327 ns), with the SRAM clock pins 0.307 ns ahead of the registers' mean. Run 23's tree, with the large gates buffered, gives 0.719 ns (insertion 1.872 to 2.590 ns, mean 2.160 ns) with a lead of 0.343 ns. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics.
 
 Every estimate from placement on uses the sign-off corners' wire capacitance (``flow/layer_rc.tcl``: 1.12 times nominal at the slow corner, 0.88 at the fast one). A tenth of the longer nets still route to twice their estimate, so a repair stage after detailed routing extracts the layout, repairs slew, load, setup and hold against it, and routes the changed nets again. SRAM outputs that reach more than 150 um from their pins are driven through a buffer at the pin, since an extracted read-data wire can exceed the macro's 64 fF output limit.
 

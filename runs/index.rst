@@ -437,7 +437,23 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0
      - 0 (kit deck, main rules)
      - 376 cells added or resized, 102 moved; 53.41% utilization, 71.20 mW, clock network 22.42 mW
+   * - `23, clock gate drive, base revision <23-clock-gate-drive.rst>`__
+     - synthesis to sign-off with the large clock gates buffered; fill and sign-off run again after the fill's net list took in the tightest setup paths: SIGNOFF PASS and every project check passing
+     - +0.071 (extracted)
+     - 0
+     - +0.065 fast, +0.114 slow, extracted
+     - 0
+     - 0 (kit deck, main rules)
+     - 1,121,834 um2, 53.23% utilization, 71.12 mW, clock network 22.33 mW, skew 0.719 ns, mean insertion 2.160 ns, 1.87% hold buffers
+   * - `23, clock gate drive, ECO revision <23-clock-gate-drive.rst>`__
+     - ECO with routed rounds until one changes nothing (three), final, fill, sign-off and every project check: SIGNOFF PASS, after a first build with one routed round failed the electrical check
+     - +0.356 (extracted)
+     - 0
+     - +0.118 slow, +0.049 fast, extracted (0.06 ns uncertainty)
+     - 0
+     - 0 (kit deck, main rules)
+     - 390 cells added or resized, 102 moved; 53.33% utilization, 71.11 mW, clock network 22.31 mW
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20, 21 and 22.
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20, 21, 22 and 23.
 
-RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19), release 1.2 at commit ``f0f53c9`` (run 20) and release 1.3 at commit ``19e7807`` (run 21). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 22 (the repaired RTL, not a release) for both revisions, and the sign-off command's record check compares later runs against them.
+RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19), release 1.2 at commit ``f0f53c9`` (run 20) and release 1.3 at commit ``19e7807`` (run 21). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 23 for both revisions, and the sign-off command's record check compares later runs against them.

@@ -2,39 +2,41 @@
 
 Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It takes two 12-bit samples per channel per 7.0 ns cycle from four ADCs, tracks and removes each channel's baseline, keeps 1.8 us of history in a ring per channel, deconvolves a 256-sample window around each trigger with the channel's 32-tap kernel, and unfolds the result into photoelectron records on a 32-bit valid/ready stream. Configuration is over AXI4-Lite. The block is hardened flat as `cutter_wdu` in IHP SG13G2 with eight kit SRAMs, in an L-shaped outline that leaves the northeast corner to the chip's ADC reference and clock generator.
 
-![Run 22, base revision: the eight SRAMs by name, the cells by kind, the 60 spare cell groups ringed, signal wires, and the notch at the northeast](runs/22-release-base.png)
+![Run 23, base revision: the eight SRAMs by name, the cells by kind, the 60 spare cell groups ringed, signal wires, and the notch at the northeast](runs/23-release-base.png)
 
-**Run 22** lays out the reset and read repair after release 1.3, from commit `96ff895` (runs/22). Three faults of release 1.3's RTL were mended: `CH_BASELINE` gave the `b` of one word with the settled bit of the word before, a `TIME_LOW` read in the first cycles after a core reset returned the time base's offset start (`TIME_HIGH` at `FFFF`), and a reset's assertion through the flops' clear arcs reached SRAM enables, output ports and the other clock domain by paths that no check timed. The testbench has a part for each read fault, which fails on release 1.3's RTL. The SRAM enable flops and the channel register banks now clear synchronously, the flow repairs the reset paths after the clock tree in a session of its own, and `make clear-arc-timing` and `make eco-clear-arc-timing` time every path through a clear pin on each revision's final layout (`tests/flow/bad_clear_arcs.sh` shows the check failing). One `make signoff` rebuilt both revisions from synthesis in a fresh clone with an empty `build/`. The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` and for `cutter_wdu_eco`, and every project check passes on both revisions but one: the base's mean clk_core register insertion is 2.359 ns, 0.032 ns over release 1.2's 2.327 ns, which the clock report holds. The repaired design is therefore **not signed off**, and the miss stands in `signoff/pending`. The fill's net list was mended during the run (every net into an SRAM input is now kept clear of fill, and a port's net is read from the database), and each revision's fill, final layout check, grounded-fill timing and sign-off were run again on the new fill (runs/22). The figures below come from that run and its `runs/signoff.csv`; the commits after `96ff895` change the documents, the clear arc check and the fill's net list.
+**Run 23** lays out the repaired RTL with a new clock tree (runs/23). In run 22 the filter's lane clock gate, whose cell has the drive of a small gate, took 0.6 ns to drive its gated tree, and the tree builder padded every other branch to match it, so the mean clk_core register insertion was 2.359 ns, over release 1.2's 2.327 ns. The flow now buffers each large clk_core gate's output and takes the padding that this made needless off the builder's delay chains (`flow/post_cts.tcl`). The mean insertion is 2.160 ns with a skew of 0.719 ns. Two faults came out of the run and were mended in it. The base's setup margin of +0.071 ns fell below 0 with the fill extracted as grounded wires, so the fill now also keeps clear of the nets on every path with less than 0.3 ns of setup slack (`flow/fill_nets.tcl`). The ECO's routed round left one rerouted net at 0.7725 ns against its 0.75 ns limit, so the ECO now repeats that round until a round changes nothing (`eco/eco.mk`). The run is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of commit `8c5ec99`. The two mended scripts were pulled into the clone at commit `14ea2a1`, and the base's fill and the stages after it and the whole ECO revision were built again with them. The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` (28 passed) and for `cutter_wdu_eco` (29 passed), and every project check passes on both revisions. Run 23 was not one uninterrupted `make signoff` from a clean checkout, which is what signs the design off, so run 24 repeats it in a fresh clone of `14ea2a1` with an empty `build/`. At this commit run 24 had not ended, and the design is not yet declared signed off. The figures below come from run 23.
 
-**Release 1.3** is commit `19e7807` (runs/21): SIGNOFF PASS for both revisions with every project check, on RTL that has the three faults above. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items. It ran on release 1.3's layouts (runs/21) and has not been run on run 22's.
+**Run 22** laid out the reset and read repair after release 1.3, from commit `96ff895` (runs/22). Three faults of release 1.3's RTL were mended: `CH_BASELINE` gave the `b` of one word with the settled bit of the word before, a `TIME_LOW` read in the first cycles after a core reset returned the time base's offset start (`TIME_HIGH` at `FFFF`), and a reset's assertion through the flops' clear arcs reached SRAM enables, output ports and the other clock domain by paths that no check timed. The testbench has a part for each read fault, which fails on release 1.3's RTL. The SRAM enable flops and the channel register banks now clear synchronously, the flow repairs the reset paths after the clock tree in a session of its own, and `make clear-arc-timing` and `make eco-clear-arc-timing` time every path through a clear pin on each revision's final layout (`tests/flow/bad_clear_arcs.sh` shows the check failing). Run 22 passed the sign-off command on both revisions and missed only the mean insertion.
+
+**Release 1.3** is commit `19e7807` (runs/21): SIGNOFF PASS for both revisions with every project check, on RTL that has the three faults above. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items. It ran on release 1.3's layouts (runs/21) and has not been run on run 22's or run 23's.
 
 **Release 1.2** was commit `f0f53c9` (runs/20): SIGNOFF PASS for both revisions with the clock tree rebuilt for power, in a 2,180 x 1,930 um outline at 49.9% utilization, which misses the 53% die-area goal. **Release 1.1.1** was commit `a739a7b` (runs/19): SIGNOFF PASS for both revisions with release 1.1's layout and the density rules left to the chip. **Release 1.1** was commit `8a351d6` (runs/17), SIGNOFF OPEN on the kit deck's density items alone. **Release 1.0** was commit `06eb1b4` (runs/15): SIGNOFF PASS for both revisions, without fill and without the density rules. RTL freeze was declared at commit `acc903f`, and the RTL changes after freeze, each with its reason, are listed in runs/14 and runs/22. The ECO revision's 0.06 ns hold uncertainty and 0.75 ns transition limit stand in its mode constraints (`eco/`), which the slack and electrical checks judge, because a configuration cannot tighten the locked limits.
 
-Targets against run 22's measured figures (runs/22):
+Targets against run 23's measured figures (runs/23):
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| clk_core setup, slow corner | 7.0 ns, 5% OCV, 0.21 ns uncertainty | WNS +0.249 ns | WNS +0.351 ns |
-| Hold, every corner | 0.04 ns uncertainty (ECO: 0.06 ns) | +0.061 ns at fast, +0.084 ns at slow | +0.053 ns at fast, +0.067 ns at slow, with 0.06 ns uncertainty |
-| Max transition, slow and fast | 1.2 ns (ECO: 0.75 ns) and each pin's Liberty limit | no pin over; nearest its limit the hit FIFO's `A_DIN[23]`, 0.579 ns of 0.595 ns at slow | no pin over 0.75 ns or its Liberty limit; `A_DIN[23]` 0.571 ns of 0.595 ns at slow |
-| Reset assertion through clear arcs (project check) | no negative slack at SRAM pins, output ports or the other clock domain, both corners and modes | setup +0.296 ns, hold +0.661 ns (worst judged); no SRAM pin reached | setup +0.380 ns, hold +0.638 ns |
-| Clock network power on the workload | at most 34.0 mW (goal 22.64 mW, ECO 22.63 mW) | 22.42 mW | 22.42 mW |
-| Power on the workload | at most 85.0 mW (goal 72.06 mW, ECO 72.08 mW) | 71.20 mW | 71.20 mW |
-| clk_core register skew, slow corner, extracted | 0.85 ns | 0.763 ns | frozen to the base |
-| Mean clk_core register insertion, slow corner | at most release 1.2's 2.327 ns | **2.359 ns, missed** (pending) | frozen to the base |
-| SRAM clock lead on the registers' mean | 0 to 0.5 ns | 0.366 ns | frozen to the base |
-| Clock-pin slew at typical | 150 ps | 101.2 ps | 100.0 ps |
-| Port registers near the mean clock arrival | 500 ps | 319 ps | 319 ps |
+| clk_core setup, slow corner | 7.0 ns, 5% OCV, 0.21 ns uncertainty | WNS +0.071 ns | WNS +0.356 ns |
+| Hold, every corner | 0.04 ns uncertainty (ECO: 0.06 ns) | +0.065 ns at fast, +0.114 ns at slow | +0.049 ns at fast, +0.118 ns at slow, with 0.06 ns uncertainty |
+| Max transition, slow and fast | 1.2 ns (ECO: 0.75 ns) and each pin's Liberty limit | no pin over; nearest its limit the odd work buffer's `B_DIN[30]`, 0.545 ns of 0.595 ns at slow | no pin over 0.75 ns or its Liberty limit; the hit FIFO's `A_DIN[21]` 0.537 ns of 0.595 ns at slow |
+| Reset assertion through clear arcs (project check) | no negative slack at SRAM pins, output ports or the other clock domain, both corners and modes | setup +0.101 ns, hold +0.671 ns (worst judged); no SRAM pin reached | setup +0.547 ns, hold +0.651 ns |
+| Clock network power on the workload | at most 34.0 mW (goal 22.64 mW, ECO 22.63 mW) | 22.33 mW | 22.31 mW |
+| Power on the workload | at most 85.0 mW (goal 72.06 mW, ECO 72.08 mW) | 71.12 mW | 71.11 mW |
+| clk_core register skew, slow corner, extracted | 0.85 ns | 0.719 ns | frozen to the base |
+| Mean clk_core register insertion, slow corner | at most release 1.2's 2.327 ns | 2.160 ns | frozen to the base |
+| SRAM clock lead on the registers' mean | 0 to 0.5 ns | 0.343 ns | frozen to the base |
+| Clock-pin slew at typical | 150 ps | 84.1 ps | 91.1 ps |
+| Port registers near the mean clock arrival | 500 ps | 296 ps | 297 ps |
 | ADC, trigger, sync, hit stream and AXI budgets | 2.45, 3.5, 3.15 and 7.7 ns | met in the SDC's budgets | met |
-| Hold buffers | at most 8% of cell area | 2.12% | 2.35%, counting every buffer that the ECO added as a hold cell |
-| ECO changes | at most 3% added or resized, 2% moved | | 183 added and 193 resized (0.51%), 102 moved (0.14%) of 73,311 placed cells; no macro moved; spares untouched |
-| Static IR drop | 2% per rail | 0.15% (1.86 mV on VSS, 1.32 mV on VDD), fed over the TopMetal1 pins | 0.16% (1.87 mV) |
+| Hold buffers | at most 8% of cell area | 1.87% | 2.11%, counting every buffer that the ECO added as a hold cell |
+| ECO changes | at most 3% added or resized, 2% moved | | 185 added and 205 resized (0.53%), 102 moved (0.14%) of 73,159 placed cells; no macro moved; spares untouched |
+| Static IR drop | 2% per rail | 0.15% (1.84 mV on VSS, 1.17 mV on VDD), fed over the TopMetal1 pins | 0.15% (1.85 mV) |
 | Routing, antennas, LVS, DRC (kit deck, main rules) | clean | clean | clean |
-| Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 36.7%, GatPoly 17.7%, Metal1 to Metal5 37.8 to 44.6%, TopMetal1 29.8%; every 800 um window at least 34.7% Activ and 27.4% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 36.7%, Metal1 to Metal5 37.1 to 43.8%, TopMetal1 29.0%; lowest window 26.4% metal; the same items left to the chip |
-| Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.105 ns at slow, hold +0.070 ns at fast, no transition miss | setup +0.142 ns at slow, hold +0.054 ns at fast, no pin over 0.75 ns |
-| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | not run on run 22's layout; on release 1.3's, no marker but on the density items left to the chip (runs/21) | not run on run 22's layout |
+| Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 36.6%, GatPoly 17.7%, Metal1 to Metal5 37.8 to 44.7%, TopMetal1 29.8%; every 800 um window at least 34.7% Activ and 27.4% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 36.7%, Metal1 to Metal5 37.2 to 43.8%, TopMetal1 28.9%; lowest window 26.2% metal; the same items left to the chip |
+| Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.026 ns at slow, hold +0.058 ns at fast, no transition miss | setup +0.239 ns at slow, hold +0.051 ns at fast, no pin over 0.75 ns |
+| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | not run on run 23's layout; on release 1.3's, no marker but on the density items left to the chip (runs/21) | not run on run 23's layout |
 | Outline | L, notch 30% x 40% at the northeast, at most 3,994,000 um2 (53% utilization) | 2,180 x 1,832 um (3,993,760 um2), notch 654 x 732.8 um, nothing in it | frozen to the base |
-| Utilization of the L-shaped core | 53% | 53.31% | 53.41% |
+| Utilization of the L-shaped core | 53% | 53.23% | 53.33% |
 | Spare cells | groups within about 150 um of every row, 0.5 to 1% of cell area | 60 groups at release 1.3's places, 10,778 um2, fixed and tied | the same 60 groups, unconnected and in place |
 | Pin sides | ADC south; hit, trigger, sync west; AXI north | as specified, none on the notch or east edges | frozen to the base |
 | Window time, single photoelectron, L = 8 | at most 1,042 cycles | 1,024 cycles | same RTL |
@@ -45,32 +47,34 @@ Targets against run 22's measured figures (runs/22):
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20; the four left have written reasons (*Cutter-WDU verification*) | same RTL |
 | Scan shift, eight chains | every chain flushes | pass on the final netlist; the 60 spare flops outside the chains | pass on the final netlist |
 
-Run 22 beside release 1.3, from the sign-off command's figures and the project's checks (slow corner with extracted parasitics unless said; the ECO revision keeps the base's outline and tree):
+Run 23 beside run 22 and release 1.3, from the sign-off command's figures and the project's checks (slow corner with extracted parasitics unless said; the ECO revision keeps the base's outline and tree):
 
-| Figure | Release 1.3 (runs/21) | Run 22 |
-|---|---|---|
-| Cell area, base and ECO | 1,110,788 and 1,114,675 um2 | 1,124,685 and 1,128,201 um2 |
-| Utilization, base and ECO | 52.91% and 53.02% | 53.31% and 53.41% |
-| Wire length, base and ECO | 3,317,190 and 3,317,704 um | 3,312,114 and 3,309,387 um |
-| Setup WNS, slow corner, base and ECO | +0.224 and +0.224 ns | +0.249 and +0.351 ns |
-| Hold WNS, base, fast and slow corner | +0.023 and +0.103 ns | +0.061 and +0.084 ns |
-| Hold WNS, ECO with 0.06 ns, fast and slow corner | +0.034 and +0.146 ns | +0.053 and +0.067 ns |
-| Hold-buffer area, base and ECO | 1.94% and 2.21% | 2.12% and 2.35% |
-| Power on the workload, base and ECO | 70.75 and 70.76 mW | 71.20 and 71.20 mW |
-| Clock network power, base and ECO | 22.27 and 22.27 mW | 22.42 and 22.42 mW |
-| clk_core register skew | 0.736 ns | 0.763 ns |
-| Mean clk_core register insertion | 2.227 ns | 2.359 ns |
-| SRAM clock lead on the registers' mean | 0.278 ns | 0.366 ns |
-| Clock-pin slew at typical | 96.7 ps | 101.2 ps |
-| Static IR drop | 0.14% | 0.15% |
+| Figure | Release 1.3 (runs/21) | Run 22 | Run 23 |
+|---|---|---|---|
+| Cell area, base and ECO | 1,110,788 and 1,114,675 um2 | 1,124,685 and 1,128,201 um2 | 1,121,834 and 1,125,440 um2 |
+| Utilization, base and ECO | 52.91% and 53.02% | 53.31% and 53.41% | 53.23% and 53.33% |
+| Wire length, base and ECO | 3,317,190 and 3,317,704 um | 3,312,114 and 3,309,387 um | 3,308,685 and 3,307,685 um |
+| Setup WNS, slow corner, base and ECO | +0.224 and +0.224 ns | +0.249 and +0.351 ns | +0.071 and +0.356 ns |
+| Hold WNS, base, fast and slow corner | +0.023 and +0.103 ns | +0.061 and +0.084 ns | +0.065 and +0.114 ns |
+| Hold WNS, ECO with 0.06 ns, fast and slow corner | +0.034 and +0.146 ns | +0.053 and +0.067 ns | +0.049 and +0.118 ns |
+| Hold-buffer area, base and ECO | 1.94% and 2.21% | 2.12% and 2.35% | 1.87% and 2.11% |
+| Power on the workload, base and ECO | 70.75 and 70.76 mW | 71.20 and 71.20 mW | 71.12 and 71.11 mW |
+| Clock network power, base and ECO | 22.27 and 22.27 mW | 22.42 and 22.42 mW | 22.33 and 22.31 mW |
+| clk_core register skew | 0.736 ns | 0.763 ns | 0.719 ns |
+| Mean clk_core register insertion | 2.227 ns | 2.359 ns | 2.160 ns |
+| SRAM clock lead on the registers' mean | 0.278 ns | 0.366 ns | 0.343 ns |
+| Clock-pin slew at typical | 96.7 ps | 101.2 ps | 84.1 ps |
+| Static IR drop | 0.14% | 0.15% | 0.15% |
 
-Closed in run 22: the three faults, each mended where it occurs, with a testbench part that fails on release 1.3's RTL for each read fault and the clear arc check for the third, passing on both revisions' final layouts at both corners in both modes.
+The base's setup margin is the smallest of the three: its two worst paths are captured 0.3 and 0.7 ns earlier than launched on the new tree. It stays met with the fill extracted as grounded wires (+0.026 ns).
 
-Open: the base's mean clk_core register insertion (2.359 ns against 2.327 ns), which needs a new clock tree and so a new run from the tree onward. The full deck with its extra rule sets and density rules has not been run on run 22's filled layouts.
+Closed in run 23: the mean clock insertion, and with it every target of release 1.3 on the repaired RTL. Closed in run 22: the three faults, each mended where it occurs, with a testbench part that fails on release 1.3's RTL for each read fault and the clear arc check for the third, passing on both revisions' final layouts at both corners in both modes.
+
+Open: run 24, the uninterrupted `make signoff` of commit `14ea2a1` that is to confirm run 23. The full deck with its extra rule sets and density rules has not been run on run 23's filled layouts.
 
 Closed in release 1.3: the area recovery. The outline is at the die-area goal, utilization is 53% to the whole percent on both revisions' final databases, which the floorplan check holds as a band of 52.5% up to 53.5% (`tests/flow/bad_utilization.sh` shows it failing on each side), and every target of release 1.2 is still met. The base holds 60 spare cell groups (10,778 um2, 0.97% of the cell area), each with NAND2, NOR2, two inverters, AND-OR, OR-AND, XOR2, a 2:1 mux, a drive-4 buffer and the core's scan flop with reset, tied low by at most eight inputs a tie, fixed in place so that no cell row lies more than 158 um from a group; the spare cell check lists them by name and place on both final databases and fails on a spare that was removed, moved or connected (`tests/flow/bad_spares.sh`). The clock report now fails on a skew over 0.85 ns, a mean insertion over release 1.2's 2.327 ns or an SRAM lead outside 0 to 0.5 ns (`tests/flow/bad_clock_report.sh`). Closed in release 1.2: the clock network power work, with the ECO's round on its own routed layout (runs/18, runs/20). Closed in release 1.1.1 and 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, the final layout check of each filled layer's global and window density over the block (`tests/flow/bad_final_layout.sh`), timing with the fill bounded and met, and scan shift on the ECO netlist.
 
-Also open: four survivors of the second mutant draw (`--seed 2`), whose written reasons were simulated on release 1.3's RTL, one of them (`unfolder.sv:267`) shown at the ports only as one-cycle timing under back-pressure that the specification leaves free. The draw catches 26 of 30, at the bar of 26, since a single-tap window with `h[31]` in the unfolder run catches `deconv_filter.sv:354` (*Cutter-WDU verification*). The kit deck's density items that the chip completes stay on the pending list of the full deck's configuration (`signoff/pending`), with their figures on the new outline. The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20, runs/21, runs/22).
+Also open: four survivors of the second mutant draw (`--seed 2`), whose written reasons were simulated on release 1.3's RTL, one of them (`unfolder.sv:267`) shown at the ports only as one-cycle timing under back-pressure that the specification leaves free. The draw catches 26 of 30, at the bar of 26, since a single-tap window with `h[31]` in the unfolder run catches `deconv_filter.sv:354` (*Cutter-WDU verification*). The kit deck's density items that the chip completes stay on the pending list of the full deck's configuration (`signoff/pending`), with their figures on the new outline. The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect was bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (runs/16, runs/19, runs/20, runs/21, runs/22, runs/23).
 
 The sign-off command (`signoff`) is a tool that this project needs and does not contain; only its SIGNOFF PASS verdict counts as signed off.
 
