@@ -125,6 +125,8 @@ The picture shows the base's final layout with the spare groups ringed.
      - +0.105, +0.070 ns; +0.142, +0.054 ns
      - +0.026, +0.058 ns; +0.239, +0.051 ns
 
+``make views`` and ``make views VIEW_REVISION=eco`` wrote both revisions' hand-off views from the run's final databases after it ended, with ``SIZE 2180 BY 1832`` in both LEFs, each timing view from a session with one corner loaded.
+
 Not done in this run: the full deck with its extra rule sets and density rules on either filled layout. A start on the base's first filled GDS was stopped when the fill changed.
 
 Run 23 is not one uninterrupted ``make signoff``. Run 24 repeats it in a fresh clone of ``14ea2a1`` with an empty ``build/`` and ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``. The flow gives the same results at the same thread count from the same inputs, so run 24 is expected to match run 23 exactly. Its base revision reached the final database with the same routed timing (setup +0.071 ns at the slow corner, hold +0.066 ns at the fast corner).
