@@ -129,4 +129,17 @@ The picture shows the base's final layout with the spare groups ringed.
 
 Not done in this run: the full deck with its extra rule sets and density rules on either filled layout. A start on the base's first filled GDS was stopped when the fill changed.
 
-Run 23 is not one uninterrupted ``make signoff``. Run 24 repeats it in a fresh clone of ``14ea2a1`` with an empty ``build/`` and ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``. The flow gives the same results at the same thread count from the same inputs, so run 24 is expected to match run 23 exactly. Its base revision reached the final database with the same routed timing (setup +0.071 ns at the slow corner, hold +0.066 ns at the fast corner).
+Run 23 is not one uninterrupted ``make signoff``. Run 24 repeated it in a fresh clone of ``14ea2a1`` with an empty ``build/`` and ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``, from synthesis to the ECO revision's checks without a stop. The flow gives the same results at the same thread count from the same inputs, and run 24 matched run 23. Every check that ``make signoff`` runs passed, and its ``runs/signoff.csv`` equals run 23's:
+
+.. code-block:: none
+
+   SIGNOFF PASS cutter_wdu: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   fill_timing: func   slow        0.071 / 0.026             0.114 / 0.131       electrical violations 0 / 0
+   clock_report: clk_core register skew 0.719 ns, limit up to 0.850 ns, PASS
+   clock_report: clk_core mean register insertion 2.160 ns, limit up to 2.327 ns, PASS
+   eco_count: 185 added, 205 resized, 0 removed, 0.53% of the basis (limit 3.00%)
+   eco_count: 102 moved, 0.14% of the basis (limit 2.00%)
+   SIGNOFF PASS cutter_wdu_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   fill_timing: func   slow        0.356 / 0.239             0.118 / 0.121       electrical violations 0 / 0
+
+Release 1.4 is declared at commit ``14ea2a1``.

@@ -4,11 +4,11 @@ Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It take
 
 ![Run 23, base revision: the eight SRAMs by name, the cells by kind, the 60 spare cell groups ringed, signal wires, and the notch at the northeast](runs/23-release-base.png)
 
-**Run 23** lays out the repaired RTL with a new clock tree (runs/23). In run 22 the filter's lane clock gate, whose cell has the drive of a small gate, took 0.6 ns to drive its gated tree, and the tree builder padded every other branch to match it, so the mean clk_core register insertion was 2.359 ns, over release 1.2's 2.327 ns. The flow now buffers each large clk_core gate's output and takes the padding that this made needless off the builder's delay chains (`flow/post_cts.tcl`). The mean insertion is 2.160 ns with a skew of 0.719 ns. Two faults came out of the run and were mended in it. The base's setup margin of +0.071 ns fell below 0 with the fill extracted as grounded wires, so the fill now also keeps clear of the nets on every path with less than 0.3 ns of setup slack (`flow/fill_nets.tcl`). The ECO's routed round left one rerouted net at 0.7725 ns against its 0.75 ns limit, so the ECO now repeats that round until a round changes nothing (`eco/eco.mk`). The run is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of commit `8c5ec99`. The two mended scripts were pulled into the clone at commit `14ea2a1`, and the base's fill and the stages after it and the whole ECO revision were built again with them. The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` (28 passed) and for `cutter_wdu_eco` (29 passed), and every project check passes on both revisions. Run 23 was not one uninterrupted `make signoff` from a clean checkout, which is what signs the design off, so run 24 repeats it in a fresh clone of `14ea2a1` with an empty `build/`. At this commit run 24 had not ended, and the design is not yet declared signed off. The figures below come from run 23.
+**Run 23** lays out the repaired RTL with a new clock tree (runs/23). In run 22 the filter's lane clock gate, whose cell has the drive of a small gate, took 0.6 ns to drive its gated tree, and the tree builder padded every other branch to match it, so the mean clk_core register insertion was 2.359 ns, over release 1.2's 2.327 ns. The flow now buffers each large clk_core gate's output and takes the padding that this made needless off the builder's delay chains (`flow/post_cts.tcl`). The mean insertion is 2.160 ns with a skew of 0.719 ns. Two faults came out of the run and were mended in it. The base's setup margin of +0.071 ns fell below 0 with the fill extracted as grounded wires, so the fill now also keeps clear of the nets on every path with less than 0.3 ns of setup slack (`flow/fill_nets.tcl`). The ECO's routed round left one rerouted net at 0.7725 ns against its 0.75 ns limit, so the ECO now repeats that round until a round changes nothing (`eco/eco.mk`). The run is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of commit `8c5ec99`. The two mended scripts were pulled into the clone at commit `14ea2a1`, and the base's fill and the stages after it and the whole ECO revision were built again with them. The sign-off command gives **SIGNOFF PASS** for `cutter_wdu` (28 passed) and for `cutter_wdu_eco` (29 passed), and every project check passes on both revisions. Run 23 was not one uninterrupted `make signoff` from a clean checkout, which is what signs the design off, so run 24 repeated it in a fresh clone of `14ea2a1` with an empty `build/`. Run 24 gave SIGNOFF PASS for both revisions and passed every project check, with the same figures as run 23, and the design is **signed off** as **release 1.4**, commit `14ea2a1`. The figures below come from run 23.
 
 **Run 22** laid out the reset and read repair after release 1.3, from commit `96ff895` (runs/22). Three faults of release 1.3's RTL were mended: `CH_BASELINE` gave the `b` of one word with the settled bit of the word before, a `TIME_LOW` read in the first cycles after a core reset returned the time base's offset start (`TIME_HIGH` at `FFFF`), and a reset's assertion through the flops' clear arcs reached SRAM enables, output ports and the other clock domain by paths that no check timed. The testbench has a part for each read fault, which fails on release 1.3's RTL. The SRAM enable flops and the channel register banks now clear synchronously, the flow repairs the reset paths after the clock tree in a session of its own, and `make clear-arc-timing` and `make eco-clear-arc-timing` time every path through a clear pin on each revision's final layout (`tests/flow/bad_clear_arcs.sh` shows the check failing). Run 22 passed the sign-off command on both revisions and missed only the mean insertion.
 
-**Release 1.3** is commit `19e7807` (runs/21): SIGNOFF PASS for both revisions with every project check, on RTL that has the three faults above. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items. It ran on release 1.3's layouts (runs/21) and has not been run on run 22's or run 23's.
+**Release 1.3** was commit `19e7807` (runs/21): SIGNOFF PASS for both revisions with every project check, on RTL that has the three faults above. The kit's density rules are left to the chip: they are judged where the layout is complete, and the block is a partition whose GDS leaves the notch to the ADC reference and clock generator and TopMetal2 to the chip's straps. Both sign-off configurations run the kit deck's main rules on the filled GDS, which hold the fill, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window. What the chip completes is TopMetal2's global density (TM2.c, 0% from the block) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). `signoff/cutter_wdu_drc_full.toml` runs the kit deck with its density rules on both filled layouts as the record of those items. It ran on release 1.3's layouts (runs/21) and has not been run on run 22's or run 23's.
 
 **Release 1.2** was commit `f0f53c9` (runs/20): SIGNOFF PASS for both revisions with the clock tree rebuilt for power, in a 2,180 x 1,930 um outline at 49.9% utilization, which misses the 53% die-area goal. **Release 1.1.1** was commit `a739a7b` (runs/19): SIGNOFF PASS for both revisions with release 1.1's layout and the density rules left to the chip. **Release 1.1** was commit `8a351d6` (runs/17), SIGNOFF OPEN on the kit deck's density items alone. **Release 1.0** was commit `06eb1b4` (runs/15): SIGNOFF PASS for both revisions, without fill and without the density rules. RTL freeze was declared at commit `acc903f`, and the RTL changes after freeze, each with its reason, are listed in runs/14 and runs/22. The ECO revision's 0.06 ns hold uncertainty and 0.75 ns transition limit stand in its mode constraints (`eco/`), which the slack and electrical checks judge, because a configuration cannot tighten the locked limits.
 
@@ -68,9 +68,9 @@ Run 23 beside run 22 and release 1.3, from the sign-off command's figures and th
 
 The base's setup margin is the smallest of the three: its two worst paths are captured 0.3 and 0.7 ns earlier than launched on the new tree. It stays met with the fill extracted as grounded wires (+0.026 ns).
 
-Closed in run 23: the mean clock insertion, and with it every target of release 1.3 on the repaired RTL. Closed in run 22: the three faults, each mended where it occurs, with a testbench part that fails on release 1.3's RTL for each read fault and the clear arc check for the third, passing on both revisions' final layouts at both corners in both modes.
+Closed in release 1.4 (runs 23 and 24): the mean clock insertion, and with it every target of release 1.3 on the repaired RTL, in one uninterrupted `make signoff`. Closed in run 22: the three faults, each mended where it occurs, with a testbench part that fails on release 1.3's RTL for each read fault and the clear arc check for the third, passing on both revisions' final layouts at both corners in both modes.
 
-Open: run 24, the uninterrupted `make signoff` of commit `14ea2a1` that is to confirm run 23. The full deck with its extra rule sets and density rules has not been run on run 23's filled layouts.
+Open: no target of the specification. The full deck with its extra rule sets and density rules has not been run on run 23's filled layouts.
 
 Closed in release 1.3: the area recovery. The outline is at the die-area goal, utilization is 53% to the whole percent on both revisions' final databases, which the floorplan check holds as a band of 52.5% up to 53.5% (`tests/flow/bad_utilization.sh` shows it failing on each side), and every target of release 1.2 is still met. The base holds 60 spare cell groups (10,778 um2, 0.97% of the cell area), each with NAND2, NOR2, two inverters, AND-OR, OR-AND, XOR2, a 2:1 mux, a drive-4 buffer and the core's scan flop with reset, tied low by at most eight inputs a tie, fixed in place so that no cell row lies more than 158 um from a group; the spare cell check lists them by name and place on both final databases and fails on a spare that was removed, moved or connected (`tests/flow/bad_spares.sh`). The clock report now fails on a skew over 0.85 ns, a mean insertion over release 1.2's 2.327 ns or an SRAM lead outside 0 to 0.5 ns (`tests/flow/bad_clock_report.sh`). Closed in release 1.2: the clock network power work, with the ECO's round on its own routed layout (runs/18, runs/20). Closed in release 1.1.1 and 1.1: density fill on both revisions, drawn by `flow/fill.py` from the kit's own layer table and rule values, the final layout check of each filled layer's global and window density over the block (`tests/flow/bad_final_layout.sh`), timing with the fill bounded and met, and scan shift on the ECO netlist.
 
