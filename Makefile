@@ -56,8 +56,8 @@ $(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/settings/synth.mk
 $(eval $(call stage_stamp,floorplan,flow/settings/floorplan.mk flow/outline.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl))
 $(eval $(call stage_stamp,place,flow/settings/place.mk flow/layer_rc.tcl flow/pins.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/connect_supplies.tcl))
 $(eval $(call stage_stamp,cts,flow/settings/cts.mk flow/post_cts.tcl flow/reset_arcs.tcl flow/reset_repair.tcl))
-$(eval $(call stage_stamp,route,flow/settings/route.mk flow/global_route.tcl flow/connect_supplies.tcl))
-$(eval $(call stage_stamp,route_repair,flow/settings/route.mk flow/extract.tcl flow/route_repair.tcl flow/route_detail.tcl))
+$(eval $(call stage_stamp,route,flow/settings/route.mk flow/global_route.tcl flow/sram_diodes.tcl flow/connect_supplies.tcl))
+$(eval $(call stage_stamp,route_repair,flow/settings/route.mk flow/extract.tcl flow/route_repair.tcl flow/sram_diodes.tcl flow/route_detail.tcl))
 
 # synthesis
 synth: $(SYNTH_DB)
@@ -299,7 +299,7 @@ signoff-function:
 signoff-early: $(DETAIL_PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(DETAIL_PLACE_DB)
 
-ci: model-test xcheck signoff-function ci-flow signoff-early
+ci: model-test xcheck antenna-check-test signoff-function ci-flow signoff-early
 
 # Run flow steps by name on the current databases, without remaking earlier
 # stages (for example ORFS_TARGETS="do-cts do-5_1_grt").
@@ -321,6 +321,23 @@ check-final-layout: $(FILLED_GDS)
 
 eco-check-final-layout: $(ECO_FILLED_GDS)
 	klayout -zz -r scripts/check_final_layout.py -rd gds=$(ECO_FILLED_GDS)
+
+# Antenna ratios on a filled GDS with the SRAMs' own gates and metal, by the
+# kit's antenna deck with each diode counted only from the metal that joins
+# it (scripts/check_antennas.py). A run takes half an hour or more.
+ANTENNA_THREADS ?= 4
+ANTENNA_CHECK = klayout -zz -r scripts/check_antennas.py -rd threads=$(ANTENNA_THREADS)
+
+.PHONY: check-antennas eco-check-antennas antenna-check-test
+check-antennas: $(FILLED_GDS)
+	$(ANTENNA_CHECK) -rd gds=$(FILLED_GDS) -rd def=$(STAGE_DIR)/6_final.def -rd out=build/antenna/base
+
+eco-check-antennas: $(ECO_FILLED_GDS)
+	$(ANTENNA_CHECK) -rd gds=$(ECO_FILLED_GDS) -rd def=$(ECO_DIR)/6_final.def -rd out=build/antenna/eco
+
+# the antenna check on small bad cases
+antenna-check-test:
+	tests/flow/bad_antennas.sh
 
 hold-buffers: $(FINAL_DB)
 	CHECK_DB=$(abspath $(FINAL_DB)) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
@@ -381,14 +398,29 @@ signoff-eco-command: $(ECO_FINAL_DB) $(ECO_FILLED_GDS)
 
 # Run every check even when one fails, then fail if any did. The ECO
 # revision is built by its own checks, so that a failure there leaves the
-# base's checks to run.
+# base's checks to run. Each revision's antenna check runs beside the other
+# checks once its filled GDS is there, by the command itself rather than
+# make, so that no two makes share the stamps; its output is in
+# build/antenna/REVISION.log.
 signoff: $(FINAL_DB)
-	@status=0; \
-	for check in signoff-command check-final-floorplan check-final-layout check-spares fill-timing clear-arc-timing \
-		hold-buffers clock-report scan-shift xcheck eco signoff-eco-command eco-check-final-layout \
-		eco-check-final-floorplan eco-check-spares eco-fill-timing eco-clear-arc-timing scan-shift-eco; do \
+	@status=0; base_antennas=; eco_antennas=; mkdir -p build/antenna; \
+	for check in signoff-command check-final-floorplan check-final-layout antennas check-spares fill-timing \
+		clear-arc-timing hold-buffers clock-report scan-shift xcheck eco signoff-eco-command eco-check-final-layout \
+		eco-antennas eco-check-final-floorplan eco-check-spares eco-fill-timing eco-clear-arc-timing scan-shift-eco; do \
 		echo "signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+		case $$check in \
+		antennas) test -f $(FILLED_GDS) && { $(ANTENNA_CHECK) -rd gds=$(FILLED_GDS) -rd def=$(STAGE_DIR)/6_final.def \
+			-rd out=build/antenna/base > build/antenna/base.log 2>&1 & base_antennas=$$!; } ;; \
+		eco-antennas) test -f $(ECO_FILLED_GDS) && { $(ANTENNA_CHECK) -rd gds=$(ECO_FILLED_GDS) -rd def=$(ECO_DIR)/6_final.def \
+			-rd out=build/antenna/eco > build/antenna/eco.log 2>&1 & eco_antennas=$$!; } ;; \
+		*) $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; } ;; \
+		esac; \
+	done; \
+	for revision in base eco; do \
+		case $$revision in base) pid=$$base_antennas ;; eco) pid=$$eco_antennas ;; esac; \
+		if [ -n "$$pid" ] && wait $$pid; then echo "signoff: $$revision antennas passed"; \
+		else echo "signoff: $$revision antennas FAILED"; status=1; fi; \
+		tail -n 3 build/antenna/$$revision.log 2>/dev/null; \
 	done; \
 	exit $$status
 

@@ -23,7 +23,7 @@ ECO_SETUP_MARGIN ?= 0.02
 # Each session runs in the ECO variant's own folders
 ECO_SCRIPT = $(ORFS_SCRIPT) FLOW_VARIANT=$(ECO_VARIANT)
 
-$(eval $(call stage_stamp,eco,$(SDC_FILES) eco/eco.mk eco/cutter_wdu.sdc eco/eco.tcl flow/settings/route.mk flow/extract.tcl flow/route_detail.tcl))
+$(eval $(call stage_stamp,eco,$(SDC_FILES) eco/eco.mk eco/cutter_wdu.sdc eco/eco.tcl flow/sram_diodes.tcl flow/settings/route.mk flow/extract.tcl flow/route_detail.tcl))
 
 # Cells added, resized and moved against the base, and the hold cells' area
 ECO_COUNT = ECO_BASE_DB=$(abspath $(ECO_BASE_DB)) ECO_LIST=$(abspath $(ECO_DIR))/eco_cells.txt openroad -no_init -no_splash -exit scripts/eco_count.tcl

@@ -121,6 +121,11 @@ foreach net $clock_nets {
   $net setDoNotTouch 0
 }
 
+# A diode at each SRAM pin that the repair put on a new net, such as an
+# input behind a new hold buffer (flow/sram_diodes.tcl)
+source [file join [file dirname [info script]] .. flow sram_diodes.tcl]
+cutter_sram_diodes sram_diode_
+
 # Legalize the new and resized cells around the others, which stay put
 set added 0
 set resized 0

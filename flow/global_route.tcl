@@ -84,3 +84,10 @@ if {$sram_buffers > 0} {
   detailed_placement
   global_connect
 }
+
+# An antenna diode at each SRAM input and at each gate that an SRAM drives
+source [file join [file dirname [info script]] sram_diodes.tcl]
+if {[cutter_sram_diodes sram_diode_] > 0} {
+  detailed_placement
+  global_connect
+}

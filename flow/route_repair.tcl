@@ -129,6 +129,11 @@ repair_timing -hold -hold_margin [expr {$::env(ROUTE_REPAIR_HOLD_MARGIN) + 0.04}
 cutter_repair_report "after repair, routed parasitics on unchanged nets"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
+# A diode at each SRAM pin that the repair put on a new net, such as an
+# input behind a new hold buffer
+source [file join [file dirname [info script]] sram_diodes.tcl]
+cutter_sram_diodes sram_diode_
+
 # Legalize the new and resized cells around the others, which stay put
 set changed 0
 foreach inst [$block getInsts] {
