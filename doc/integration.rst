@@ -182,6 +182,18 @@ The sign-off parasitics do not contain the fill, because the extractor reads the
 
 The figures are the flow's routed timing. Without fill it reads fast-corner hold 1 ps above sign-off's on the base revision (+0.065 ns), and setup within 1 ps. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
 
+Antennas
+--------
+
+The kit's antenna rule holds the metal joined to a gate to 200 times the gate's area, summed from Metal1 up, and counts a diode or a driver's diffusion only from the metal layer that joins it to the gate. An SRAM input's gates and part of its wire lie inside the macro, where the flow's antenna checker sees only the macro's abstract, so the block protects every SRAM pin itself:
+
+- Each SRAM input has an ``sg13g2_antennanp`` of its own, placed in the first row below the macro's pin halo, unless it is tied. A tied input's tie cell stands in the same rows, within 90 um of the pin, and its output diffusion protects the pin in the same way.
+- Each cell input on a net that an SRAM output drives has an ``sg13g2_antennanp`` beside it.
+
+In run 25 the base revision holds 648 of these diodes (3,527 um2) and the ECO revision 657, beside the 157 that the router's antenna repair placed on other nets. The project's antenna check (``make check-antennas``, ``make eco-check-antennas``) runs the kit's antenna deck on each filled GDS in this stricter reading, with the SRAMs' own gates and metal, and reads the deck's report. No gate of either revision is over the limit of 200 (run 25).
+
+The chip's wiring to the block's ports joins the gates of the block's port buffers, so those nets' antenna ratios are judged at chip level.
+
 Clocks
 ------
 

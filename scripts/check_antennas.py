@@ -129,7 +129,7 @@ if def_file:
                 units = float(match.group(1))
             match = re.match(r"\s*- (\S+) (RM_IHPSG13\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
             if match:
-                names[(round(int(match.group(3)) / units, 3), round(int(match.group(4)) / units, 3))] = match.group(1)
+                names[(int(match.group(3)) / units, int(match.group(4)) / units)] = match.group(1).replace("\\", "")
 
 
 def where(polygon):
@@ -137,8 +137,11 @@ def where(polygon):
     for inst in top.each_overlapping_inst(box):
         cell = inst.cell
         if cell.name.startswith("RM_IHPSG13"):
+            # the macro's GDS reaches a little below its LEF outline, which
+            # the DEF places
             corner = inst.dbbox()
-            name = names.get((round(corner.left, 3), round(corner.bottom, 3)), "")
+            name = next((n for (x, y), n in names.items()
+                         if abs(x - corner.left) < 0.01 and abs(y - corner.bottom) < 1.0), "")
             return f"inside {cell.name} {name}".rstrip()
     for inst in top.each_overlapping_inst(box):
         if inst.cell.name.startswith("sg13g2_") and "fill" not in inst.cell.name:
