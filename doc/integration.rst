@@ -88,7 +88,7 @@ TopMetal2 belongs to the chip. You must connect the chip's TopMetal2 straps to t
 IR drop
 ~~~~~~~
 
-The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of run 23 (``runs/``) dropped 0.15% (1.84 mV) on VSS and 0.10% (1.17 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources, and the chip's grid may use what remains of the 2%.
+The static IR drop limit is 2% of the supply on each rail. The block's drop from its pins and the chip's drop to those pins add, so the 2% is shared between the block and the chip's grid. The routed block of run 25 (``runs/``) dropped 0.15% (1.85 mV) on VSS and 0.10% (1.15 mV) on VDD on the workload, with its TopMetal1 pins taken as ideal sources, and the chip's grid may use what remains of the 2%.
 
 Fill and density
 ----------------
@@ -102,7 +102,7 @@ The kit's density rules are judged where the layout is complete, at chip level. 
 - TopMetal1 fill lies between the supply straps, 3 um from them.
 - No fill lies over an SRAM, in the notch, or on TopMetal2.
 
-.. list-table:: Density over the block's area (3,514,509 um2), base revision, from the fill stage and the project's final layout check in run 23
+.. list-table:: Density over the block's area (3,514,509 um2), base revision, from the fill stage and the project's final layout check in run 25
    :header-rows: 1
 
    * - Layer
@@ -110,43 +110,43 @@ The kit's density rules are judged where the layout is complete, at chip level. 
      - With fill
      - Kit's global limits
    * - Activ
-     - 30.2%
-     - 36.63%
+     - 30.3%
+     - 36.69%
      - 35 to 55%
    * - GatPoly
      - 17.7%
-     - 17.72%
+     - 17.69%
      - at least 15%
    * - Metal1
      - 25.3%
-     - 44.01%
+     - 43.98%
      - 35 to 60%
    * - Metal2
      - 14.2%
-     - 37.84%
+     - 37.77%
      - 35 to 60%
    * - Metal3
      - 16.9%
-     - 39.44%
+     - 39.27%
      - 35 to 60%
    * - Metal4
      - 12.8%
-     - 44.68%
+     - 44.52%
      - 35 to 60%
    * - Metal5
-     - 7.5%
-     - 44.59%
+     - 7.6%
+     - 44.32%
      - 35 to 60%
    * - TopMetal1
      - 7.9%
-     - 29.81%
+     - 29.55%
      - 25 to 70%
    * - TopMetal2
      - 0%
      - 0%
      - 25 to 70%
 
-In every 800 um window of the deck's grid the fill covers at least 34.7% (Activ) and 27.4% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision keeps 2 um clear around more nets, because its transition limit is 0.75 ns: over the block's area it has Activ 36.66%, Metal1 to Metal5 37.22 to 43.81% and TopMetal1 28.92%, and its lowest windows are at 34.7% (Activ) and 26.2% (Metal2). On release 1.3's outline four windows reach far enough into the notch to fail the kit deck's window rules whatever the block holds, those at x 1,200 and 1,380 um and y 800 and 1,032 um: to reach 25% of a full window from its own part, the block would need 39.7%, 51.2% and 54.7% of its area in three of them and 99.5% in the corner one.
+In every 800 um window of the deck's grid the fill covers at least 34.7% (Activ) and 27.6% (Metal1 to Metal5) of the block's part of the window, against the kit's 25%. The ECO revision keeps 2 um clear around more nets, because its transition limit is 0.75 ns: over the block's area it has Activ 36.71%, Metal1 to Metal5 37.04 to 43.80% and TopMetal1 28.27%, and its lowest windows are at 34.7% (Activ) and 26.4% (Metal2). On release 1.3's outline four windows reach far enough into the notch to fail the kit deck's window rules whatever the block holds, those at x 1,200 and 1,380 um and y 800 and 1,032 um: to reach 25% of a full window from its own part, the block would need 39.7%, 51.2% and 54.7% of its area in three of them and 99.5% in the corner one.
 
 What the chip's fill must do:
 
@@ -154,7 +154,7 @@ What the chip's fill must do:
 - Fill the notch, which the block leaves empty. The kit deck's 800 um windows that reach into the notch count it as empty when the block is checked alone, so they reach their 25% only with the chip's own layout in the notch.
 - Bring TopMetal2 over the block to the kit's 25% with the chip's straps and fill. TopMetal2 over the block is free for them, subject to TM2.bR as given under Power.
 
-The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (run 23). The fill keeps clear of the nets on the tightest setup paths for this reason: without that, the base's two worst paths reached -0.040 and -0.005 ns with grounded fill.
+The sign-off parasitics do not contain the fill, because the extractor reads the database. Its effect was bounded by extracting the block again with every metal fill shape added to the database as a grounded wire, which couples more than the floating fill does, and timing both modes at both corners with those parasitics. Setup, hold and transition stay met at both corners in both revisions, as the following table shows for the ``func`` mode (run 25). The fill keeps clear of the nets on the tightest setup paths for this reason: without that, the base's two worst paths reached -0.040 and -0.005 ns with grounded fill.
 
 .. list-table:: Timing without fill and with grounded fill, ``func`` mode
    :header-rows: 1
@@ -164,40 +164,40 @@ The sign-off parasitics do not contain the fill, because the extractor reads the
      - Hold WNS (ns)
      - Transition misses
    * - Base, slow
-     - +0.071 / +0.026
-     - +0.114 / +0.131
+     - +0.055 / +0.001
+     - +0.091 / +0.118
      - 0 / 0
    * - Base, fast
-     - +2.464 / +2.462
-     - +0.066 / +0.058
+     - +2.463 / +2.453
+     - +0.069 / +0.065
      - 0 / 0
    * - ECO, slow
-     - +0.356 / +0.239
-     - +0.118 / +0.121
+     - +0.321 / +0.261
+     - +0.078 / +0.122
      - 0 / 0
    * - ECO, fast
-     - +2.462 / +2.460
-     - +0.056 / +0.051
+     - +2.461 / +2.455
+     - +0.034 / +0.043
      - 0 / 0
 
-The figures are the flow's routed timing. Without fill it reads fast-corner hold 1 ps above sign-off's on the base revision (+0.065 ns), and setup within 1 ps. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
+The figures are the flow's routed timing. Without fill it reads fast-corner hold 3 ps above sign-off's on the base revision (+0.066 ns) and 13 ps below it on the ECO revision (+0.047 ns), and setup within 1 ps. The base's setup margin with grounded fill is +0.001 ns. The chip's timing should use the block's views (without fill) with this margin in mind, or extract the filled block itself.
 
 Antennas
 --------
 
-The kit's antenna rule holds the metal joined to a gate to 200 times the gate's area, summed from Metal1 up, and counts a diode or a driver's diffusion only from the metal layer that joins it to the gate. An SRAM input's gates and part of its wire lie inside the macro, where the flow's antenna checker sees only the macro's abstract, so the block protects every SRAM pin itself:
+The kit's antenna rule holds the metal joined to a gate to 200 times the gate's area, summed from Metal1 up, and counts a diode or a driver's diffusion only from the metal layer that joins it to the gate. An SRAM input's gates and part of its wire lie inside the macro, and neither the flow's antenna checker nor the kit's antenna deck as it stands counts a late-joined driver this way, so the block protects every SRAM pin itself:
 
 - Each SRAM input has an ``sg13g2_antennanp`` of its own, placed in the first row below the macro's pin halo, unless it is tied. A tied input's tie cell stands in the same rows, within 90 um of the pin, and its output diffusion protects the pin in the same way.
 - Each cell input on a net that an SRAM output drives has an ``sg13g2_antennanp`` beside it.
 
-In run 25 the base revision holds 648 of these diodes (3,527 um2) and the ECO revision 657, beside the 157 that the router's antenna repair placed on other nets. The project's antenna check (``make check-antennas``, ``make eco-check-antennas``) runs the kit's antenna deck on each filled GDS in this stricter reading, with the SRAMs' own gates and metal, and reads the deck's report. No gate of either revision is over the limit of 200 (run 25).
+In run 25 the base revision holds 648 of these diodes (3,527 um2) and the ECO revision 684, beside the 157 and 185 that the router's antenna repair placed. Some of them are a second diode on a net whose first one the legalizer put more than 15 um from its gate (10 in the base, 36 more in the ECO revision; ``runs/``, run 25). The project's antenna check (``make check-antennas``, ``make eco-check-antennas``) runs the kit's antenna deck on each filled GDS in this stricter reading, with the SRAMs' own gates and metal, and reads the deck's report. In run 25 no gate of the base revision is over the limit of 200, and in the ECO revision only the two gates of one ``sg13g2_mux2_1`` input, at 200.6 on Metal3, a net without an SRAM pin; ratios up to 220 stand in this reading.
 
 The chip's wiring to the block's ports joins the gates of the block's port buffers, so those nets' antenna ratios are judged at chip level.
 
 Clocks
 ------
 
-clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. The clock generator drives the block's clock insertion. At run 23's sign-off the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same (``runs/``, run 23; the sign-off command's port skew check at each corner in the ``func`` mode).
+clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 in the chip's clock generator, and its rising edges must be aligned with those of clk_core at the block's ports. The block's SDC declares clk_cfg as a clock generated from clk_core at the ``clk_cfg`` port, and paths between the two domains are timed as synchronous 7.0 ns paths without synchronizers. Skew between the two clock ports at chip level shortens these paths and must be included in the chip's timing. Inside the block the two trees are balanced. The clock generator drives the block's clock insertion. At run 25's sign-off the mean clock arrival at the port registers was as follows, for both revisions, whose trees are the same (``runs/``, run 25; the sign-off command's port skew check at each corner in the ``func`` mode).
 
 .. list-table::
    :header-rows: 1
@@ -207,15 +207,15 @@ clk_core is shared with the ADC sample clock. clk_cfg is clk_core divided by 2 i
      - Typical corner
      - Fast corner
    * - clk_core
-     - 2.06 ns
-     - 1.36 ns
-     - 0.97 ns
+     - 2.00 ns
+     - 1.32 ns
+     - 0.93 ns
    * - clk_cfg
      - 2.04 ns
-     - 1.33 ns
-     - 0.93 ns
+     - 1.34 ns
+     - 0.94 ns
 
-Every port register lies within 0.30 ns of its clock's mean at the slow corner, 0.21 ns at typical and 0.15 ns at fast. Over all clk_core registers the insertion at the slow corner is 1.87 to 2.59 ns (mean 2.16 ns, the clock report's figure with the flow's extraction), and the SRAM clock pins are at 1.69 to 1.99 ns. Release 1.3's tree had 2.12, 1.40 and 0.99 ns at the clk_core port registers and 2.04, 1.34 and 0.94 ns at the clk_cfg ones, so the chip's clock generator sees up to 0.06 ns less insertion on clk_core and at most 0.01 ns less on clk_cfg. The two clocks' port registers differ by 0.02 ns at the slow corner, which the block's timing of the paths between them includes.
+Every port register lies within 0.30 ns of its clock's mean at the slow corner, 0.22 ns at typical and 0.16 ns at fast. Over all clk_core registers the insertion at the slow corner is 1.82 to 2.55 ns (mean 2.10 ns, the clock report's figure with the flow's extraction), and the SRAM clock pins are at 1.65 to 1.97 ns. Release 1.3's tree had 2.12, 1.40 and 0.99 ns at the clk_core port registers and 2.04, 1.34 and 0.94 ns at the clk_cfg ones, so the chip's clock generator sees up to 0.12 ns less insertion on clk_core and the same on clk_cfg. The two clocks' port registers differ by 0.04 ns at the slow corner, which the block's timing of the paths between them includes.
 
 The AXI ports are timed on clk_cfg. You must drive and sample them with clk_cfg, or with a clock in phase with it at the ports.
 

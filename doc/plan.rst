@@ -317,7 +317,7 @@ The tree builder makes each clock's tree with clusters of at most 8 sinks and 50
 
 The tree was planned for power (``runs/``, run 20). In release 1.1 every tree cell was ``sg13g2_buf_16``, and the clock network drew 48.9 mW of the block's 97.6 mW on the workload: 28.3 mW in the 1,117 leaf buffers, 20.9 mW of it inside them, and 3.3 mW in 864 dummy loads. Light leaves and no dummy loads were expected to save about 20 mW, and the longer trunk segments about 2 mW more. Release 1.2's clock network draws 22.2 mW, and the block 70.7 mW.
 
-The skew target for clk_core's registers is 0.85 ns at the slow corner with extracted parasitics. The clock report fails when the skew is over it, when the mean register insertion is over release 1.2's 2.327 ns, or when the SRAM clock pins' lead on the registers' mean is outside 0 to 0.5 ns. Each figure is compared as printed, to 1 ps. Release 1.1's tree, built of ``sg13g2_buf_16`` with a trunk buffer every 300 um, missed the target at 0.905 ns (insertion 1.911 to 2.815 ns). Release 1.2's tree meets it at 0.792 ns (insertion 2.020 to 2.811 ns, mean 2.327 ns), with the SRAM clock pins 0.307 ns ahead of the registers' mean. Run 23's tree, with the large gates buffered, gives 0.719 ns (insertion 1.872 to 2.590 ns, mean 2.160 ns) with a lead of 0.343 ns. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics.
+The skew target for clk_core's registers is 0.85 ns at the slow corner with extracted parasitics. The clock report fails when the skew is over it, when the mean register insertion is over release 1.2's 2.327 ns, or when the SRAM clock pins' lead on the registers' mean is outside 0 to 0.5 ns. Each figure is compared as printed, to 1 ps. Release 1.1's tree, built of ``sg13g2_buf_16`` with a trunk buffer every 300 um, missed the target at 0.905 ns (insertion 1.911 to 2.815 ns). Release 1.2's tree meets it at 0.792 ns (insertion 2.020 to 2.811 ns, mean 2.327 ns), with the SRAM clock pins 0.307 ns ahead of the registers' mean. Run 23's tree, with the large gates buffered, gives 0.719 ns (insertion 1.872 to 2.590 ns, mean 2.160 ns) with a lead of 0.343 ns, and run 25's, with the SRAM pin diodes, 0.731 ns (insertion 1.816 to 2.547 ns, mean 2.103 ns) with a lead of 0.317 ns. Paths between registers far apart on the tree are closed by timing repair, after the tree and again on the routed layout with the sign-off parasitics.
 
 Every estimate from placement on uses the sign-off corners' wire capacitance (``flow/layer_rc.tcl``: 1.12 times nominal at the slow corner, 0.88 at the fast one). A tenth of the longer nets still route to twice their estimate, so a repair stage after detailed routing extracts the layout, repairs slew, load, setup and hold against it, and routes the changed nets again. SRAM outputs that reach more than 150 um from their pins are driven through a buffer at the pin, since an extracted read-data wire can exceed the macro's 64 fF output limit.
 

@@ -461,7 +461,23 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0
      - 0 (kit deck, main rules)
      - the figures of run 23
+   * - `25, SRAM pin antennas, base revision <25-sram-antennas.rst>`__
+     - synthesis to sign-off with an antenna diode at the SRAM pins and the strict antenna check on the filled GDS: SIGNOFF PASS, every project check passing, no gate over the antenna limit
+     - +0.055 (extracted)
+     - 0
+     - +0.066 fast, +0.091 slow, extracted
+     - 0
+     - 0 (kit deck, main rules)
+     - 1,125,458 um2, 53.34% utilization, 71.14 mW, clock network 22.33 mW, skew 0.731 ns, mean insertion 2.103 ns, 1.81% hold buffers, 648 SRAM pin diodes
+   * - `25, SRAM pin antennas, ECO revision <25-sram-antennas.rst>`__
+     - ECO with three routed rounds, the third changing only nine diodes; final, fill, sign-off and every project check: SIGNOFF PASS, no gate over the antenna limit
+     - +0.321 (extracted)
+     - 0
+     - +0.078 slow, +0.047 fast, extracted (0.06 ns uncertainty)
+     - 0
+     - 0 (kit deck, main rules)
+     - 367 cells added or resized, 103 moved; 53.44% utilization, 71.13 mW, clock network 22.33 mW
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20, 21, 22 and 23.
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20, 21, 22, 23 and 25.
 
 RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19), release 1.2 at commit ``f0f53c9`` (run 20), release 1.3 at commit ``19e7807`` (run 21) and release 1.4 at commit ``14ea2a1`` (runs 23 and 24). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 23 for both revisions, and the sign-off command's record check compares later runs against them.
