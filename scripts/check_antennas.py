@@ -71,7 +71,8 @@ kit_deck = os.path.join(deck_dir, "antenna.drc")
 if not os.path.isfile(kit_deck):
     fail(f"no antenna deck at {kit_deck}")
     finish()
-text = open(kit_deck).read()
+with open(kit_deck, encoding="utf-8") as stream:
+    text = stream.read()
 edits = [
     # no net is given the protected limit
     (r"area\(d\) > 0\.16 \? 1 : 0", "0", 1),
@@ -88,7 +89,7 @@ for pattern, replacement, expected in edits:
 if failures:
     finish()
 strict_deck = os.path.join(out, "antenna_strict.drc")
-with open(strict_deck, "w") as stream:
+with open(strict_deck, "w", encoding="utf-8") as stream:
     stream.write(text)
 
 # Run the deck
@@ -103,7 +104,7 @@ command = ["klayout", "-b", "-r", strict_deck, "-rd", f"input={gds}", "-rd", f"t
            "-rd", f"report={report}", "-rd", f"threads={threads}", "-rd", f"log={log}"]
 print(f"check_antennas: {gds}, top cell {top.name}, {threads} threads")
 try:
-    with open(os.path.join(out, "antenna_run.log"), "w") as run_log:
+    with open(os.path.join(out, "antenna_run.log"), "w", encoding="utf-8") as run_log:
         status = subprocess.run(command, stdout=run_log, stderr=subprocess.STDOUT, timeout=timeout).returncode
 except subprocess.TimeoutExpired:
     fail(f"the deck did not finish in {timeout} s")
@@ -122,7 +123,7 @@ if def_file:
         fail(f"no DEF at {def_file}")
         finish()
     units = 1000.0
-    with open(def_file) as stream:
+    with open(def_file, encoding="utf-8") as stream:
         for line in stream:
             match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
             if match:
