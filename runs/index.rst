@@ -477,7 +477,15 @@ Every run is the full design at 7.0 ns with FILTER_LANES = 8 unless the table sa
      - 0
      - 0 (kit deck, main rules)
      - 367 cells added or resized, 103 moved; 53.44% utilization, 71.13 mW, clock network 22.33 mW
+   * - `26, release run, both revisions <26-release-1.5.rst>`__
+     - one uninterrupted ``make signoff`` of commit ``dd94318`` in a fresh clone: SIGNOFF PASS for both revisions and every project check passing (release 1.5)
+     - +0.055 and +0.321 (extracted)
+     - 0
+     - +0.066 and +0.047 fast, extracted
+     - 0
+     - 0 (kit deck, main rules)
+     - the figures of run 25
 
-The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20, 21, 22, 23 and 25.
+The DRC count is the detailed router's own unless the kit deck is named; the deck's runs are recorded in runs 07, 10, 12, 15, 16, 17, 18, 19, 20, 21, 22, 23, 25 and 26.
 
-RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19), release 1.2 at commit ``f0f53c9`` (run 20), release 1.3 at commit ``19e7807`` (run 21) and release 1.4 at commit ``14ea2a1`` (runs 23 and 24). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 25 for both revisions, the last run that wrote it, and the sign-off command's record check compares later runs against them.
+RTL freeze is declared at commit ``acc903f`` (run 12), release 1.0 at commit ``06eb1b4`` (run 15), release 1.1 at commit ``8a351d6`` (run 17), release 1.1.1 at commit ``a739a7b`` (run 19), release 1.2 at commit ``f0f53c9`` (run 20), release 1.3 at commit ``19e7807`` (run 21), release 1.4 at commit ``14ea2a1`` (runs 23 and 24) and release 1.5 at commit ``dd94318`` (run 26). ``runs/signoff.csv`` is written by ``make signoff SIGNOFF_ARGS=--record`` and holds the figures of run 26 for both revisions, the last run that wrote it (the same as run 25's), and the sign-off command's record check compares later runs against them.

@@ -2,11 +2,11 @@
 
 Cutter-WDU is the digital back end of a four-channel PMT digitizer ASIC. It takes two 12-bit samples per channel per 7.0 ns cycle from four ADCs, tracks and removes each channel's baseline, keeps 1.8 us of history in a ring per channel, deconvolves a 256-sample window around each trigger with the channel's 32-tap kernel, and unfolds the result into photoelectron records on a 32-bit valid/ready stream. Configuration is over AXI4-Lite. The block is hardened flat as `cutter_wdu` in IHP SG13G2 with eight kit SRAMs, in an L-shaped outline that leaves the northeast corner to the chip's ADC reference and clock generator.
 
-![Run 25, base revision: the eight SRAMs by name, the cells by kind, the 60 spare cell groups ringed, signal wires, and the notch at the northeast](runs/25-release-base.png)
+![Release 1.5, base revision (run 26): the eight SRAMs by name, the cells by kind, the 60 spare cell groups ringed, signal wires, and the notch at the northeast](runs/26-release-base.png)
 
-**Release 1.4** (commit `14ea2a1`, runs/23) is the last signed-off release. Its filled layouts break the kit's antenna rule when a diode or a driver counts only from the metal that joins it to the gate: the two gates each of `A_ADDR[4]` and `A_ADDR[1]` of `u_work_even_buffer.u_sram.u_macro` reach a cumulative metal ratio of 237.0 and 233.7 on Metal3 against 200 (runs/25). The flow puts an `sg13g2_antennanp` at every SRAM input that no tie cell beside it drives and at every cell input that an SRAM output drives (`flow/sram_diodes.tcl`), and the project's antenna check runs the kit's antenna deck in that stricter reading, with the SRAMs' own gates and metal, on both filled layouts; it fails a ratio over 220 and lists one over 200 (`make check-antennas`, `make eco-check-antennas`, both in `make signoff`). Run 25 laid both revisions out with the diodes: **SIGNOFF PASS** for `cutter_wdu` (29 passed) and `cutter_wdu_eco` (30 passed), and every project check passes on both. Run 25 was `make cts NUM_CORES=8` from an empty `build/` at commit `1ed5811`, then `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit `4e5b956`, whose changes touch no stage before global routing. It is not one uninterrupted `make signoff` in a fresh clone, so it declares no release. The figures below come from run 25.
+**Release 1.5** is commit `dd94318`, signed off by run 26 (runs/26): one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone with an empty `build/`, with **SIGNOFF PASS** for `cutter_wdu` (28 passed) and `cutter_wdu_eco` (29 passed) and every project check passing on both revisions. The sign-off command's lock check finds no locked limits beside a fresh clone; run on its own in the project's checkout at commit `260c387`, whose limits files are those of `dd94318`, it passes for both configurations. The flow puts an `sg13g2_antennanp` at every SRAM input that no tie cell beside it drives and at every cell input that an SRAM output drives (`flow/sram_diodes.tcl`). The project's antenna check runs the kit's antenna deck on both filled layouts in a stricter reading, in which a diode or a driver counts only from the metal that joins it to the gate, with the SRAMs' own gates and metal; it fails a cumulative ratio over 220 and lists one over 200 (`make check-antennas`, `make eco-check-antennas`, both in `make signoff`). It finds no gate over 200 in the base and two gates of one `sg13g2_mux2_1` input at 200.6 in the ECO revision. Release 1.4's base layout (commit `14ea2a1`), rebuilt from its commit, fails this check: the two gates each of `A_ADDR[4]` and `A_ADDR[1]` of `u_work_even_buffer.u_sram.u_macro` reach 237.0 and 233.7 on Metal3 against 200 (runs/25).
 
-Targets against run 25's measured figures (runs/25):
+Targets against release 1.5's measured figures, from run 26, whose figures are run 25's (runs/25, runs/26):
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
@@ -29,7 +29,7 @@ Targets against run 25's measured figures (runs/25):
 | Antenna ratio on the filled GDS with the SRAMs' own gates and metal, a diode counted from the metal that joins it (project check) | 200; up to 220 stands in this reading | no gate over 200 | two gates of one `sg13g2_mux2_1` input at 200.6 on Metal3, none over 220 |
 | Density | 35% Activ and Metal1 to Metal5, 15% GatPoly, 25% TopMetal1 and TopMetal2, 25% in every 800 um window; judged at chip level | over the block's area (project's final layout check): Activ 36.7%, GatPoly 17.7%, Metal1 to Metal5 37.8 to 44.5%, TopMetal1 29.6%; every 800 um window at least 34.7% Activ and 27.6% metal of its block area. Left to the chip: TopMetal2 (the chip's layer) and the windows that reach into the notch | Activ 36.7%, Metal1 to Metal5 37.0 to 43.8%, TopMetal1 28.3%; lowest window 26.4% metal; the same items left to the chip |
 | Timing with the fill extracted as grounded wires | setup, hold and transition met | setup +0.001 ns at slow, hold +0.065 ns at fast, no transition miss | setup +0.261 ns at slow, hold +0.043 ns at fast, no pin over 0.75 ns |
-| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | not run on run 25's layout; on release 1.3's, no marker but on the density items left to the chip (runs/21) | not run on run 25's layout |
+| Kit deck, extra rule sets and density rules, on the filled GDS | clean, density at chip level | not run on release 1.5's layout; on release 1.3's, no marker but on the density items left to the chip (runs/21) | not run on release 1.5's layout |
 | Outline | L, notch 30% x 40% at the northeast, at most 3,994,000 um2 (53% utilization) | 2,180 x 1,832 um (3,993,760 um2), notch 654 x 732.8 um, nothing in it | frozen to the base |
 | Utilization of the L-shaped core | 53% | 53.34% | 53.44% |
 | Spare cells | groups within about 150 um of every row, 0.5 to 1% of cell area | 60 groups at release 1.3's places, 10,778 um2, fixed and tied | the same 60 groups, unconnected and in place |
@@ -42,16 +42,15 @@ Targets against run 25's measured figures (runs/25):
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20; the four left have written reasons (*Cutter-WDU verification*) | same RTL |
 | Scan shift, eight chains | every chain flushes | pass on the final netlist; the 60 spare flops outside the chains | pass on the final netlist |
 
-Closed: every target in the table, on both revisions of run 25, with SIGNOFF PASS and every project check, the SRAM pin antennas among them.
+Closed: every target in the table, on both revisions of release 1.5, with SIGNOFF PASS and every project check, the SRAM pin antennas among them.
 
 Open:
 
-- No release holds the antenna diodes. Release 1.4's layouts keep the antenna fault above, and run 25 is not one uninterrupted `make signoff` in a fresh clone.
-- The diode procedure counts a diode as serving a cell input only within 15 um, and the legalizer put some 20 to 50 um away, so each later call added another diode there: 10 in the base, and 9 in each of the ECO's four repair rounds. The ECO's third routed round changed only those 9 diodes, and no round after it checked its routing (runs/25).
-- The base's setup margin is +0.055 ns, and +0.001 ns with the fill extracted as grounded wires; run 25's worst paths were not read.
-- The clock-pin slew at typical is 110.5 ps, at a register of the filter's hold branch, against 84.1 ps in run 23; its cause has not been looked into.
+- The diode procedure counts a diode as serving a cell input only within 15 um, and the legalizer put some 20 to 50 um away, so each later call added another diode there: 10 in the base, and 9 in each of the ECO's four repair rounds. The ECO's third routed round changed only those 9 diodes, and no round after it checked its routing (runs/25, runs/26).
+- The base's setup margin is +0.055 ns, and +0.001 ns with the fill extracted as grounded wires; release 1.5's worst paths were not read.
+- The clock-pin slew at typical is 110.5 ps, at a register of the filter's hold branch, against 84.1 ps in release 1.4; its cause has not been looked into.
 - The ECO revision's utilization, 53.44%, is 0.06 points below the top of the floorplan check's band (52.5% up to 53.5%).
-- The kit deck with its extra rule sets and density rules (`signoff/cutter_wdu_drc_full.toml`) ran on release 1.3's layouts (runs/21) and has not been run on run 23's or run 25's. The density items that the chip completes stay on that configuration's pending list (`signoff/pending`): TopMetal2's global density (TM2.c, 0% from the block, the chip's layer) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). Both main sign-off configurations run the kit deck's main rules on the filled GDS, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window.
+- The kit deck with its extra rule sets and density rules (`signoff/cutter_wdu_drc_full.toml`) ran on release 1.3's layouts (runs/21) and has not been run on release 1.4's or release 1.5's. The density items that the chip completes stay on that configuration's pending list (`signoff/pending`): TopMetal2's global density (TM2.c, 0% from the block, the chip's layer) and, in the 800 um windows that reach into the notch, Activ (AFil.g2) and Metal1 to Metal5 (M*Fil.h). Both main sign-off configurations run the kit deck's main rules on the filled GDS, and the project's final layout check holds each filled layer's global density over the block's area and its density over the block's part of every 800 um window.
 - Four survivors of the second mutant draw (`--seed 2`), whose written reasons were simulated on release 1.3's RTL, one of them (`unfolder.sv:267`) shown at the ports only as one-cycle timing under back-pressure that the specification leaves free. The draw catches 26 of 30, at the bar of 26 (*Cutter-WDU verification*).
 - The sign-off parasitics do not contain the fill, because the installed extractor reads the database and the fill lies in the GDS only. Its effect is bounded by extracting every metal fill shape as a grounded wire, which couples more than floating fill does (the table's row on timing with the fill).
 
